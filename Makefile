@@ -1,0 +1,7 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+.PHONY: all
+all: flow
+
+include $(sort $(wildcard mk/*.mk))
