@@ -1,0 +1,571 @@
+module ctu_bank #(
+  parameter int TAGS = 256
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic [3:0] scan_in,
+  output logic [3:0] scan_out,
+  input  logic xin_valid,
+  input  logic [2:0] xin_op,
+  input  logic [1:0] xin_port,
+  input  logic xin_class,
+  input  logic [$clog2(TAGS)-1:0] xin_index,
+  input  logic [7:0] xin_seq,
+  input  logic [143:0] xin_hdr,
+  output logic xout_slot,
+  output logic xout_valid,
+  output logic [1:0] xout_port,
+  output logic [143:0] xout_hdr,
+  output logic xout_free_valid,
+  output logic [$clog2(TAGS)-1:0] xout_free_index,
+  output logic xout_uio_ready,
+  output logic [3:0] xout_uio_busy,
+  output logic done_valid,
+  output logic [1:0] done_port,
+  output logic [7:0] done_seq,
+  output logic exp_valid,
+  output logic exp_class,
+  output logic [$clog2(TAGS)-1:0] exp_index,
+  output logic [1:0] exp_port,
+  input  logic exp_ready,
+  input  logic [1:0] cfg_bank,
+  input  logic cfg_tick,
+  input  logic [1:0] cfg_inject,
+  output logic evt_unexpected,
+  output logic evt_corrected,
+  output logic evt_uncorrectable,
+  output logic evt_timeout,
+  output logic [1:0] evt_port
+);
+
+  localparam int INDEX = $clog2(TAGS);
+  localparam int COUNT = $clog2(TAGS + 1);
+  localparam int CLASS_BIT = INDEX + 2;
+
+  localparam logic [2:0] OP_PASS = 3'd0;
+  localparam logic [2:0] OP_ALLOC_NP = 3'd1;
+  localparam logic [2:0] OP_ALLOC_UIO = 3'd2;
+  localparam logic [2:0] OP_LOOKUP = 3'd3;
+  localparam logic [2:0] OP_ERROR = 3'd4;
+  localparam logic [2:0] OP_TIMEOUT = 3'd5;
+  localparam logic [2:0] OP_SWEEP = 3'd6;
+
+  localparam logic [2:0] CLASS_ORDERED = 3'd1;
+  localparam logic [2:0] CLASS_UIO_READ = 3'd2;
+  localparam logic [2:0] CLASS_UIO_WRITE = 3'd3;
+  localparam logic [2:0] CLASS_COMPLETION = 3'd4;
+
+  // scan chains are stitched after synthesis
+  logic unused_scan;
+  assign unused_scan = ^{scan_en, scan_in};
+  assign scan_out = '0;
+
+  // reset is registered at the pins like every other input
+  logic bank_rst_n;
+
+  always_ff @(posedge clk) begin
+    bank_rst_n <= rst_n;
+  end
+
+  // stage 3 input register
+  logic in_valid;
+  logic [2:0] in_op;
+  logic [1:0] in_port;
+  logic in_class;
+  logic [INDEX-1:0] in_index;
+  logic [7:0] in_seq;
+  logic [143:0] in_hdr;
+  logic in_tick;
+  logic [1:0] in_inject;
+  logic [1:0] in_bank;
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= xin_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_op <= xin_op;
+    in_port <= xin_port;
+    in_class <= xin_class;
+    in_index <= xin_index;
+    in_seq <= xin_seq;
+    in_hdr <= xin_hdr;
+    in_tick <= cfg_tick;
+    in_inject <= cfg_inject;
+    in_bank <= cfg_bank;
+  end
+
+  // operation decode
+  logic is_pass;
+  logic is_alloc_np;
+  logic is_alloc_uio;
+  logic is_lookup;
+  logic is_timeout;
+  logic is_sweep;
+  logic is_check;
+  logic is_error_or_timeout;
+
+  assign is_pass = in_valid && in_op == OP_PASS;
+  assign is_alloc_np = in_valid && in_op == OP_ALLOC_NP;
+  assign is_alloc_uio = in_valid && in_op == OP_ALLOC_UIO;
+  assign is_lookup = in_valid && in_op == OP_LOOKUP;
+  assign is_timeout = in_valid && in_op == OP_TIMEOUT;
+  assign is_sweep = in_valid && in_op == OP_SWEEP;
+  assign is_error_or_timeout = in_valid && (in_op == OP_ERROR || in_op == OP_TIMEOUT);
+  assign is_check = is_lookup || is_error_or_timeout;
+
+  // tag named by the operation
+  logic target_class;
+  logic [INDEX-1:0] target_index;
+  logic tag_in_range;
+  logic [TAGS-1:0] target_select;
+
+  assign target_class = in_op == OP_LOOKUP ? in_hdr[32 + CLASS_BIT] : in_class;
+  assign target_index = in_op == OP_LOOKUP ? in_hdr[32 +: INDEX] : in_index;
+  assign tag_in_range = in_op != OP_LOOKUP || in_hdr[45:33 + CLASS_BIT] == '0;
+
+  always_comb begin
+    for (int i = 0; i < TAGS; i++) begin
+      target_select[i] = target_index == INDEX'(i);
+    end
+  end
+
+  // last completion of its request
+  logic [12:0] byte_total;
+  logic [12:0] byte_limit;
+  logic last;
+  logic free_condition;
+
+  assign byte_total = {in_hdr[75:64] == 12'd0, in_hdr[75:64]};
+  assign byte_limit = {in_hdr[105:96] == 10'd0, in_hdr[105:96], 2'b00};
+  assign last = in_hdr[79:77] != 3'd0 || byte_total <= byte_limit;
+  assign free_condition = in_op != OP_LOOKUP || last;
+
+  // tag state
+  logic [TAGS-1:0] np_valid;
+  logic [TAGS-1:0] np_expired;
+  logic [TAGS-1:0] np_pending;
+  logic [TAGS-1:0] np_allocate;
+  logic [TAGS-1:0] np_free;
+  logic [TAGS-1:0] np_report;
+  logic [TAGS-1:0] uio_valid;
+  logic [TAGS-1:0] uio_expired;
+  logic [TAGS-1:0] uio_pending;
+  logic [TAGS-1:0] uio_allocate;
+  logic [TAGS-1:0] uio_free;
+  logic [TAGS-1:0] uio_report;
+  logic [TAGS-1:0][1:0] uio_port;
+
+  ctu_bank_tags #(
+    .TAGS(TAGS)
+  ) u_np_tags (
+    .clk(clk),
+    .rst_n(bank_rst_n),
+    .tick(in_tick),
+    .allocate(np_allocate),
+    .free(np_free),
+    .report(np_report),
+    .valid(np_valid),
+    .expired(np_expired),
+    .pending(np_pending)
+  );
+
+  ctu_bank_tags #(
+    .TAGS(TAGS)
+  ) u_uio_tags (
+    .clk(clk),
+    .rst_n(bank_rst_n),
+    .tick(in_tick),
+    .allocate(uio_allocate),
+    .free(uio_free),
+    .report(uio_report),
+    .valid(uio_valid),
+    .expired(uio_expired),
+    .pending(uio_pending)
+  );
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TAGS; i++) begin
+      if (uio_allocate[i]) begin
+        uio_port[i] <= in_port;
+      end
+    end
+  end
+
+  // outstanding for the operation's port
+  logic [TAGS-1:0] np_owned;
+  logic [TAGS-1:0] uio_owned;
+  logic [TAGS-1:0] np_eligible;
+  logic [TAGS-1:0] uio_eligible;
+
+  always_comb begin
+    for (int i = 0; i < TAGS; i++) begin
+      np_owned[i] = np_valid[i] && 2'(i >> (INDEX - 2)) == in_port;
+      uio_owned[i] = uio_valid[i] && uio_port[i] == in_port;
+    end
+  end
+
+  assign np_eligible = np_owned & (np_expired | {TAGS{in_op != OP_TIMEOUT}});
+  assign uio_eligible = uio_owned & (uio_expired | {TAGS{in_op != OP_TIMEOUT}});
+
+  logic target_hit;
+  logic target_act;
+  logic free_target;
+
+  assign target_hit = tag_in_range && (target_class ? |(uio_eligible & target_select) : |(np_eligible & target_select));
+  assign target_act = is_check && target_hit;
+  assign free_target = target_act && free_condition;
+
+  // free-list pick for ALLOC_UIO, lowest outstanding tag of the port for SWEEP
+  logic [TAGS-1:0] pick_request;
+  logic pick_found;
+  logic [TAGS-1:0] pick_first;
+  logic [INDEX-1:0] pick_index;
+  logic alloc_uio_act;
+  logic sweep_act;
+
+  assign pick_request = in_op == OP_ALLOC_UIO ? ~uio_valid : uio_owned;
+
+  ctu_bank_first #(
+    .WIDTH(TAGS)
+  ) u_pick (
+    .request(pick_request),
+    .found(pick_found),
+    .first(pick_first),
+    .index(pick_index)
+  );
+
+  assign alloc_uio_act = is_alloc_uio && pick_found;
+  assign sweep_act = is_sweep && pick_found;
+
+  // tag that the operation acts on
+  logic uio_pick;
+  logic op_class;
+  logic [INDEX-1:0] op_index;
+  logic freed;
+  logic uio_freed;
+
+  assign uio_pick = in_op == OP_ALLOC_UIO || in_op == OP_SWEEP;
+  assign op_class = uio_pick || (in_op != OP_ALLOC_NP && target_class);
+  assign op_index = uio_pick ? pick_index : target_index;
+  assign freed = free_target || sweep_act;
+  assign uio_freed = (free_target && target_class) || sweep_act;
+
+  // late free after an uncorrectable error on a completion that was not the last
+  logic late_free;
+  logic late_np;
+  logic late_uio;
+  logic [TAGS-1:0] late_select;
+  logic late_uio_counted;
+
+  // state updates
+  logic free_check;
+
+  assign free_check = is_check && tag_in_range && free_condition;
+  assign np_allocate = {TAGS{is_alloc_np}} & target_select;
+  assign uio_allocate = {TAGS{is_alloc_uio}} & pick_first;
+  assign np_free = ({TAGS{free_check && !target_class}} & target_select & np_eligible) | ({TAGS{late_np}} & late_select);
+  assign uio_free = ({TAGS{free_check && target_class}} & target_select & uio_eligible) | ({TAGS{is_sweep}} & pick_first) | ({TAGS{late_uio}} & late_select);
+
+  // free UIO tags
+  logic [COUNT-1:0] free_count;
+  logic [COUNT-1:0] free_count_next;
+
+  assign free_count_next = free_count + COUNT'(uio_freed) + COUNT'(late_uio_counted) - COUNT'(alloc_uio_act);
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      free_count <= COUNT'(TAGS);
+      xout_uio_ready <= 1'b0;
+    end else begin
+      free_count <= free_count_next;
+      xout_uio_ready <= free_count_next >= COUNT'(4);
+    end
+  end
+
+  // ports with outstanding UIO tags
+  logic [3:0] uio_busy;
+
+  for (genvar p = 0; p < 4; p++) begin : g_busy
+    logic [TAGS-1:0] holds;
+
+    always_comb begin
+      for (int i = 0; i < TAGS; i++) begin
+        holds[i] = uio_valid[i] && uio_port[i] == 2'(p);
+      end
+    end
+
+    assign uio_busy[p] = |holds;
+  end
+
+  always_ff @(posedge clk) begin
+    xout_uio_busy <= uio_busy;
+  end
+
+  // state word and error injection
+  logic [56:0] state;
+  logic [63:0] encoded;
+  logic [1:0] inject_armed;
+  logic [63:0] write_word;
+
+  assign state = {
+    in_op == OP_ALLOC_UIO && in_hdr[130:128] == CLASS_UIO_WRITE,
+    in_seq,
+    in_hdr[118:116],
+    in_hdr[110:108],
+    in_hdr[105:96],
+    in_port,
+    in_hdr[77:64],
+    in_hdr[95:80]
+  };
+
+  ctu_ecc_encode u_encode (
+    .data(state),
+    .word(encoded)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      inject_armed <= 2'd0;
+    end else if (in_inject != 2'd0) begin
+      inject_armed <= in_inject;
+    end else if (is_alloc_np || alloc_uio_act) begin
+      inject_armed <= 2'd0;
+    end
+  end
+
+  assign write_word = encoded ^ {62'd0, inject_armed[1], |inject_armed};
+
+  // stage 4 SRAM access
+  logic [63:0] np_read;
+  logic [63:0] uio_read;
+
+  ctu_tag_ram u_np_ram (
+    .clk(clk),
+    .enable(is_alloc_np || (is_check && !target_class)),
+    .write(is_alloc_np),
+    .address(8'(target_index)),
+    .write_data(write_word),
+    .read_data(np_read)
+  );
+
+  ctu_tag_ram u_uio_ram (
+    .clk(clk),
+    .enable(is_alloc_uio || is_sweep || (is_check && target_class)),
+    .write(alloc_uio_act),
+    .address(8'(op_index)),
+    .write_data(write_word),
+    .read_data(uio_read)
+  );
+
+  // control carried beside the SRAM
+  logic ram_slot;
+  logic ram_pass;
+  logic ram_allocated;
+  logic ram_restore;
+  logic ram_generate;
+  logic ram_freed;
+  logic ram_armed;
+  logic ram_timeout;
+  logic ram_unexpected;
+  logic ram_class;
+  logic [INDEX-1:0] ram_index;
+  logic [1:0] ram_port;
+  logic [143:0] ram_hdr;
+
+  // pipeline control has no reset: it drains in the first cycles of the long reset
+  always_ff @(posedge clk) begin
+    ram_slot <= in_valid;
+    ram_pass <= is_pass;
+    ram_allocated <= is_alloc_np || alloc_uio_act;
+    ram_restore <= is_lookup && target_hit;
+    ram_generate <= (is_error_or_timeout && target_hit) || sweep_act;
+    ram_freed <= freed;
+    ram_armed <= is_lookup && target_hit && !last;
+    ram_timeout <= is_timeout && target_hit;
+    ram_unexpected <= is_lookup && !target_hit;
+    ram_class <= op_class;
+    ram_index <= op_index;
+    ram_port <= in_port;
+    ram_hdr <= in_hdr;
+  end
+
+  // stage 5 register on the SRAM read data
+  logic ecc_slot;
+  logic ecc_pass;
+  logic ecc_allocated;
+  logic ecc_restore;
+  logic ecc_generate;
+  logic ecc_freed;
+  logic ecc_armed;
+  logic ecc_timeout;
+  logic ecc_unexpected;
+  logic ecc_class;
+  logic [INDEX-1:0] ecc_index;
+  logic [1:0] ecc_port;
+  logic [143:0] ecc_hdr;
+  logic [63:0] ecc_word;
+
+  // a later operation that frees the same tag first cancels the late free
+  always_ff @(posedge clk) begin
+    ecc_slot <= ram_slot;
+    ecc_pass <= ram_pass;
+    ecc_allocated <= ram_allocated;
+    ecc_restore <= ram_restore;
+    ecc_generate <= ram_generate;
+    ecc_freed <= ram_freed;
+    ecc_armed <= ram_armed && !(freed && op_class == ram_class && op_index == ram_index);
+    ecc_timeout <= ram_timeout;
+    ecc_unexpected <= ram_unexpected;
+    ecc_class <= ram_class;
+    ecc_index <= ram_index;
+    ecc_port <= ram_port;
+    ecc_hdr <= ram_hdr;
+    ecc_word <= ram_class ? uio_read : np_read;
+  end
+
+  // SEC-DED decode and correct
+  logic [56:0] stored;
+  logic ecc_single;
+  logic ecc_double;
+  logic read_used;
+  logic late_counted;
+
+  ctu_ecc_decode u_decode (
+    .word(ecc_word),
+    .data(stored),
+    .corrected(ecc_single),
+    .uncorrectable(ecc_double)
+  );
+
+  assign read_used = ecc_restore || ecc_generate;
+  assign late_free = ecc_armed && ecc_double;
+  assign late_np = late_free && !ecc_class;
+  assign late_uio = late_free && ecc_class;
+  assign late_counted = late_free && !(freed && op_class == ecc_class && op_index == ecc_index);
+
+  always_comb begin
+    for (int i = 0; i < TAGS; i++) begin
+      late_select[i] = ecc_index == INDEX'(i);
+    end
+  end
+
+  // header build
+  logic [2:0] allocated_class;
+  logic [13:0] fabric_tag;
+  logic [143:0] result_hdr;
+
+  always_comb begin
+    if (!ecc_class) begin
+      allocated_class = CLASS_ORDERED;
+    end else if (ecc_hdr[130:128] == CLASS_UIO_WRITE) begin
+      allocated_class = CLASS_UIO_WRITE;
+    end else begin
+      allocated_class = CLASS_UIO_READ;
+    end
+  end
+
+  always_comb begin
+    fabric_tag = '0;
+    fabric_tag[INDEX-1:0] = ecc_index;
+    fabric_tag[INDEX +: 2] = in_bank;
+    fabric_tag[CLASS_BIT] = ecc_class;
+  end
+
+  always_comb begin
+    result_hdr = ecc_hdr;
+    if (ecc_allocated) begin
+      result_hdr[143:128] = {13'd0, allocated_class};
+      result_hdr[77:64] = fabric_tag;
+    end
+    if (ecc_restore) begin
+      result_hdr[143:128] = {13'd0, CLASS_COMPLETION};
+      result_hdr[45:32] = stored[29:16];
+    end
+    if (ecc_generate) begin
+      result_hdr = '0;
+      result_hdr[130:128] = CLASS_COMPLETION;
+      result_hdr[124:120] = 5'b01010;
+      result_hdr[118:116] = stored[47:45];
+      result_hdr[110:108] = stored[44:42];
+      result_hdr[79:77] = 3'b100;
+      result_hdr[75:64] = {stored[41:32], 2'b00};
+      result_hdr[63:48] = stored[15:0];
+      result_hdr[45:32] = stored[29:16];
+    end
+  end
+
+  // stage 6 output register
+  always_ff @(posedge clk) begin
+    xout_slot <= ecc_slot;
+    xout_valid <= ecc_pass || ecc_allocated || (read_used && !ecc_double);
+    xout_port <= ecc_port;
+    xout_hdr <= result_hdr;
+    xout_free_valid <= !ecc_class && (ecc_freed || late_counted);
+    xout_free_index <= ecc_index;
+    done_valid <= ecc_freed && ecc_class && stored[56] && !ecc_double;
+    done_port <= stored[31:30];
+    done_seq <= stored[55:48];
+    evt_unexpected <= ecc_unexpected;
+    evt_corrected <= read_used && ecc_single;
+    evt_uncorrectable <= read_used && ecc_double;
+    evt_timeout <= ecc_timeout;
+    evt_port <= ecc_port;
+    late_uio_counted <= late_counted && ecc_class;
+  end
+
+  // expiry scan, ordered tags before UIO tags
+  logic expiry_found;
+  logic [2*TAGS-1:0] expiry_first;
+  logic [INDEX:0] expiry_index;
+  logic expiry_load;
+  logic [1:0] expiry_uio_port;
+
+  ctu_bank_first #(
+    .WIDTH(2 * TAGS)
+  ) u_expiry (
+    .request({uio_pending, np_pending}),
+    .found(expiry_found),
+    .first(expiry_first),
+    .index(expiry_index)
+  );
+
+  for (genvar b = 0; b < 2; b++) begin : g_expiry_port
+    logic [TAGS-1:0] port_bit;
+
+    always_comb begin
+      for (int i = 0; i < TAGS; i++) begin
+        port_bit[i] = uio_port[i][b];
+      end
+    end
+
+    assign expiry_uio_port[b] = |(expiry_first[2*TAGS-1:TAGS] & port_bit);
+  end
+
+  // a tag is marked reported when it is loaded, so a tag freed and allocated again while offered is reported again
+  assign expiry_load = !exp_valid && expiry_found;
+  assign np_report = {TAGS{expiry_load}} & expiry_first[TAGS-1:0];
+  assign uio_report = {TAGS{expiry_load}} & expiry_first[2*TAGS-1:TAGS];
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      exp_valid <= 1'b0;
+    end else begin
+      exp_valid <= expiry_load || (exp_valid && !exp_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (expiry_load) begin
+      exp_class <= expiry_index[INDEX];
+      exp_index <= expiry_index[INDEX-1:0];
+      exp_port <= expiry_index[INDEX] ? expiry_uio_port : expiry_index[INDEX-1 -: 2];
+    end
+  end
+
+endmodule

@@ -1,0 +1,51 @@
+module ctu_bank_tags #(
+  parameter int TAGS = 256
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic tick,
+  input  logic [TAGS-1:0] allocate,
+  input  logic [TAGS-1:0] free,
+  input  logic [TAGS-1:0] report,
+  output logic [TAGS-1:0] valid,
+  output logic [TAGS-1:0] expired,
+  output logic [TAGS-1:0] pending
+);
+
+  logic [TAGS-1:0][1:0] age;
+  logic [TAGS-1:0] reported;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= (valid & ~free) | allocate;
+    end
+  end
+
+  // ages and reported bits matter only while the tag is valid
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TAGS; i++) begin
+      if (allocate[i]) begin
+        age[i] <= 2'd0;
+        reported[i] <= 1'b0;
+      end else begin
+        if (tick && valid[i] && age[i] != 2'd3) begin
+          age[i] <= age[i] + 2'd1;
+        end
+        if (report[i]) begin
+          reported[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < TAGS; i++) begin
+      expired[i] = valid[i] && age[i] == 2'd3;
+    end
+  end
+
+  assign pending = expired & ~reported;
+
+endmodule
