@@ -535,8 +535,8 @@ Timing budgets
 
 Port budgets are measured from the clock as it reaches the registers on both sides of a boundary. The
 clock plan balances the switch core's port slices to the top, and the top's sinks to the banks' internal
-arrival, so each SDC gives its input and output delays on a virtual clock whose latency is the
-insertion of its own level.
+arrival, so each SDC gives its input and output delays from the mean clock arrival at the registers of
+its own level, as the sign-off measures them.
 
 .. list-table:: Top ports (functional mode)
    :header-rows: 1
@@ -575,7 +575,7 @@ the 871 ps and the bank 300 ps, which are 600 ps and 315 ps derated.
      - Input delay
      - Output delay
      - Left inside the bank
-   * - ``xin_*``, ``cfg_*``, ``exp_ready``
+   * - ``xin_*``, ``cfg_*``, ``exp_ready``, ``rst_n``
      - 600 ps max, 0 ps min
      -
      - 315 ps to the stage-3 register
@@ -588,5 +588,7 @@ the 871 ps and the bank 300 ps, which are 600 ps and 315 ps derated.
 band's center rather than the stage-7 register, so their 600 ps must hold the allocator's logic as well
 as the wire. Hold across the boundary is signed off in the top's flat timing with extracted parasitics.
 
-In ``shift`` mode the scan ports are the only timed ports. ``rst_n`` and ``presetn`` are asynchronous at
-the pins and have no budget, and their minimum lengths are given above.
+In ``shift`` mode the top's scan ports are budgeted at half of the 10 ns period, as APB is, and the
+bank's scan pins give the top the same 64% of the period that 600 ps is of 943 ps. ``rst_n`` and
+``presetn`` are asynchronous at the top's pins and have no budget, and their minimum lengths are given
+above. The bank's ``rst_n`` is already synchronous to ``clk`` and is timed like ``xin_``.
