@@ -353,8 +353,8 @@ left of the second and ``H`` puts its first part below the second.
   lies between them and the pin edge. Every room is filled, so the front is ``w x h = 7,341`` for every
   width from 43.4 um (a gap of 6 um) to 166.8 um (where ``h`` reaches 44 um).
 * Stacked, ``S S H L V``. The SRAMs form an 18.72 x 88.0 um column beside the logic. The front has one
-  corner at 83.4 x 88.0 um. A narrower bank is taller, and a wider bank wastes 88 um of height across
-  the extra width, because the column cannot be lower than 88 um.
+  corner at 83.4 x 88.0 um. A narrower bank is taller. A wider bank cannot be lower than the column,
+  so it leaves an empty strip 88 um tall across the extra width.
 
 The die tree takes the bank fronts as leaves, ``B C V B V Band H B C V B V H``, where ``C`` is the 10 um
 channel and the band is a soft block. The least die that keeps the aspect at 1.3 and the band fill at
@@ -379,8 +379,8 @@ channel and the band is a soft block. The least die that keeps the aspect at 1.3
 The stacked column cannot go below 88 um, while the die wants banks near 81 um tall, so it costs 9% more
 area. The side-by-side tree is taken. Its SRAMs sit in the two corners of the edge away from the pins,
 the ordered-tag SRAM (``u_np_ram``) MY in the west corner and the UIO SRAM (``u_uio_ram``) R0 in the
-east corner, so both pin edges face the logic in the middle. The free lists and ages fill the space between the SRAMs and the
-pin edge.
+east corner, so both pin edges face the logic in the middle. The free lists and ages fill the space
+between the SRAMs and the pin edge.
 
 On the site and row grid (0.054 um by 0.27 um) the bank is 91.26 x 80.73 um (1,690 sites by 299 rows),
 which is 7,367 um² at 52.8% utilization. The bank is 0.88 times as tall as wide.
