@@ -197,16 +197,39 @@ module ctu_bank #(
     end
   end
 
+  // outstanding UIO tags by port
+  logic [3:0][TAGS-1:0] uio_holds;
+  logic [3:0] uio_busy;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < TAGS; i++) begin
+        uio_holds[p][i] = uio_valid[i] && uio_port[i] == 2'(p);
+      end
+      uio_busy[p] = |uio_holds[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    xout_uio_busy <= uio_busy;
+  end
+
   // outstanding for the operation's port
+  logic [3:0] port_select;
   logic [TAGS-1:0] np_owned;
   logic [TAGS-1:0] uio_owned;
   logic [TAGS-1:0] np_eligible;
   logic [TAGS-1:0] uio_eligible;
 
+  assign port_select = 4'b0001 << in_port;
+
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
-      np_owned[i] = np_valid[i] && 2'(i >> (INDEX - 2)) == in_port;
-      uio_owned[i] = uio_valid[i] && uio_port[i] == in_port;
+      np_owned[i] = np_valid[i] && port_select[i >> (INDEX - 2)];
+      uio_owned[i] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        uio_owned[i] = uio_owned[i] | (uio_holds[p][i] & port_select[p]);
+      end
     end
   end
 
@@ -248,20 +271,19 @@ module ctu_bank #(
   logic op_class;
   logic [INDEX-1:0] op_index;
   logic freed;
-  logic uio_freed;
 
   assign uio_pick = in_op == OP_ALLOC_UIO || in_op == OP_SWEEP;
   assign op_class = uio_pick || (in_op != OP_ALLOC_NP && target_class);
   assign op_index = uio_pick ? pick_index : target_index;
   assign freed = free_target || sweep_act;
-  assign uio_freed = (free_target && target_class) || sweep_act;
 
   // late free after an uncorrectable error on a completion that was not the last
   logic late_free;
   logic late_np;
   logic late_uio;
   logic [TAGS-1:0] late_select;
-  logic late_uio_counted;
+  logic late_freed_np;
+  logic late_freed_uio;
 
   // state updates
   logic free_check;
@@ -271,41 +293,6 @@ module ctu_bank #(
   assign uio_allocate = {TAGS{is_alloc_uio}} & pick_first;
   assign np_free = ({TAGS{free_check && !target_class}} & target_select & np_eligible) | ({TAGS{late_np}} & late_select);
   assign uio_free = ({TAGS{free_check && target_class}} & target_select & uio_eligible) | ({TAGS{is_sweep}} & pick_first) | ({TAGS{late_uio}} & late_select);
-
-  // free UIO tags
-  logic [COUNT-1:0] free_count;
-  logic [COUNT-1:0] free_count_next;
-
-  assign free_count_next = free_count + COUNT'(uio_freed) + COUNT'(late_uio_counted) - COUNT'(alloc_uio_act);
-
-  always_ff @(posedge clk) begin
-    if (!bank_rst_n) begin
-      free_count <= COUNT'(TAGS);
-      xout_uio_ready <= 1'b0;
-    end else begin
-      free_count <= free_count_next;
-      xout_uio_ready <= free_count_next >= COUNT'(4);
-    end
-  end
-
-  // ports with outstanding UIO tags
-  logic [3:0] uio_busy;
-
-  for (genvar p = 0; p < 4; p++) begin : g_busy
-    logic [TAGS-1:0] holds;
-
-    always_comb begin
-      for (int i = 0; i < TAGS; i++) begin
-        holds[i] = uio_valid[i] && uio_port[i] == 2'(p);
-      end
-    end
-
-    assign uio_busy[p] = |holds;
-  end
-
-  always_ff @(posedge clk) begin
-    xout_uio_busy <= uio_busy;
-  end
 
   // state word and error injection
   logic [56:0] state;
@@ -411,15 +398,22 @@ module ctu_bank #(
   logic [143:0] ecc_hdr;
   logic [63:0] ecc_word;
 
-  // a later operation that frees the same tag first cancels the late free
+  // a late free two operations ahead of a stage 3 free of the same tag takes its place
+  logic late_ahead;
+  logic freed_twice;
+
+  assign late_ahead = ram_class ? late_freed_uio : late_freed_np;
+  assign freed_twice = ram_freed && late_ahead && ram_index == xout_free_index;
+
+  // an armed completion loses its late free once another operation has freed the tag
   always_ff @(posedge clk) begin
     ecc_slot <= ram_slot;
     ecc_pass <= ram_pass;
     ecc_allocated <= ram_allocated;
     ecc_restore <= ram_restore;
     ecc_generate <= ram_generate;
-    ecc_freed <= ram_freed;
-    ecc_armed <= ram_armed && !(freed && op_class == ram_class && op_index == ram_index);
+    ecc_freed <= ram_freed && !freed_twice;
+    ecc_armed <= ram_armed && !(late_free && ecc_class == ram_class && ecc_index == ram_index) && !(late_ahead && ram_index == xout_free_index);
     ecc_timeout <= ram_timeout;
     ecc_unexpected <= ram_unexpected;
     ecc_class <= ram_class;
@@ -434,7 +428,6 @@ module ctu_bank #(
   logic ecc_single;
   logic ecc_double;
   logic read_used;
-  logic late_counted;
 
   ctu_ecc_decode u_decode (
     .word(ecc_word),
@@ -444,10 +437,9 @@ module ctu_bank #(
   );
 
   assign read_used = ecc_restore || ecc_generate;
-  assign late_free = ecc_armed && ecc_double;
+  assign late_free = ecc_armed && ecc_double && !(ram_freed && ram_class == ecc_class && ram_index == ecc_index);
   assign late_np = late_free && !ecc_class;
   assign late_uio = late_free && ecc_class;
-  assign late_counted = late_free && !(freed && op_class == ecc_class && op_index == ecc_index);
 
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
@@ -506,7 +498,7 @@ module ctu_bank #(
     xout_valid <= ecc_pass || ecc_allocated || (read_used && !ecc_double);
     xout_port <= ecc_port;
     xout_hdr <= result_hdr;
-    xout_free_valid <= !ecc_class && (ecc_freed || late_counted);
+    xout_free_valid <= !ecc_class && (ecc_freed || late_free);
     xout_free_index <= ecc_index;
     done_valid <= ecc_freed && ecc_class && stored[56] && !ecc_double;
     done_port <= stored[31:30];
@@ -516,7 +508,24 @@ module ctu_bank #(
     evt_uncorrectable <= read_used && ecc_double;
     evt_timeout <= ecc_timeout;
     evt_port <= ecc_port;
-    late_uio_counted <= late_counted && ecc_class;
+    late_freed_np <= late_np;
+    late_freed_uio <= late_uio;
+  end
+
+  // free UIO tags, counted from stage 4 so that four allocations can be in flight behind xout_uio_ready
+  logic [COUNT-1:0] free_count;
+  logic [COUNT-1:0] free_count_next;
+
+  assign free_count_next = free_count + COUNT'(ram_freed && ram_class && !freed_twice) + COUNT'(late_freed_uio) - COUNT'(ram_allocated && ram_class);
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      free_count <= COUNT'(TAGS);
+      xout_uio_ready <= 1'b0;
+    end else begin
+      free_count <= free_count_next;
+      xout_uio_ready <= free_count_next >= COUNT'(4);
+    end
   end
 
   // expiry scan, ordered tags before UIO tags

@@ -25,9 +25,15 @@ module ctu_bank_first #(
     return bits & ~(seen << 1);
   endfunction
 
-  function automatic logic [WIDTH-1:0] weight(int position);
-    for (int i = 0; i < WIDTH; i++) begin
-      weight[i] = ((i >> position) & 1) == 1;
+  // binary index of a one-hot group or member
+  function automatic logic [$clog2(SPAN)-1:0] encode(logic [SPAN-1:0] onehot, int size);
+    encode = '0;
+    for (int b = 0; b < $clog2(SPAN); b++) begin
+      for (int i = 0; i < size; i++) begin
+        if (((i >> b) & 1) == 1) begin
+          encode[b] = encode[b] | onehot[i];
+        end
+      end
     end
   endfunction
 
@@ -52,9 +58,18 @@ module ctu_bank_first #(
 
   assign found = |group_any;
 
-  for (genvar b = 0; b < $clog2(WIDTH); b++) begin : g_index
-    localparam logic [WIDTH-1:0] WEIGHT = weight(b);
-    assign index[b] = |(first & WEIGHT);
+  // the group number and the member number of the selected group
+  logic [$clog2(GROUPS)-1:0] group_index;
+  logic [3:0] member_index;
+
+  always_comb begin
+    group_index = $clog2(GROUPS)'(encode(SPAN'(group_first), GROUPS));
+    member_index = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      member_index = member_index | (4'(encode(SPAN'(local_first[g*GROUP +: GROUP]), GROUP)) & {4{group_first[g]}});
+    end
   end
+
+  assign index = {group_index, member_index};
 
 endmodule
