@@ -348,8 +348,9 @@ has received it stores its word with bit 0 inverted (kind 1) or bits 0 and 1 inv
 APB registers
 -------------
 
-APB3, 32-bit data, word addresses. ``apb_pready`` is high in every access phase once ``presetn`` has been
-released, so accesses take no wait states. An address that is not listed completes with
+APB3, 32-bit data, word addresses. ``apb_pready`` is low while ``presetn`` is asserted and for the first
+three ``pclk`` cycles after its release, while the release passes the synchronizer. From then on it is
+high in every access phase, so accesses take no wait states. An address that is not listed completes with
 ``apb_pslverr`` high, reads zero and writes nothing. Writes to read-only registers are ignored without an
 error.
 
@@ -403,8 +404,9 @@ error.
      - 15:0 timeout error completions
 
 Counters are 16 bits, saturate, and are cleared by ``rst_n``. The read-only registers show a snapshot
-that the core sends continuously, no older than 16 ``pclk`` periods; while the core is in reset they read
-zero. A write to ``CTRL``, ``TIMEOUT`` or ``ECC_INJECT`` takes effect in the core within 16 ``pclk``
+that the core sends continuously, no older than 16 ``pclk`` periods. They read zero while the core is in
+reset, and keep their live values through a reset of the APB side alone. Each write to ``ECC_INJECT``
+arms exactly one injection, unless ``rst_n`` cuts it short. A write to ``CTRL``, ``TIMEOUT`` or ``ECC_INJECT`` takes effect in the core within 16 ``pclk``
 periods.
 
 Bank pins
