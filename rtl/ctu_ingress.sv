@@ -1,0 +1,221 @@
+module ctu_ingress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         configured,
+  input  logic         fenced,
+
+  input  logic         req_valid,
+  input  logic [130:0] req_hdr,
+  output logic         req_ready,
+  input  logic         cpl_valid,
+  input  logic [127:0] cpl_hdr,
+  output logic         cpl_ready,
+
+  input  logic [8:0]   completion_count,
+  output logic [8:0]   issue_settled,
+
+  output logic         posted_write_valid,
+  output logic [127:0] posted_write_data,
+  output logic [8:0]   posted_write_snapshot,
+  input  logic         posted_write_done,
+  input  logic [6:0]   posted_write_pointer,
+  input  logic [6:0]   posted_grant_pointer,
+  input  logic         posted_nonempty,
+  input  logic [8:0]   posted_oldest_snapshot,
+
+  output logic         completion_valid,
+  output logic [127:0] completion_hdr,
+  input  logic         completion_pop,
+
+  output logic         ordered_valid,
+  output logic [127:0] ordered_hdr,
+  output logic         ordered_passed,
+  output logic         ordered_error,
+  input  logic         ordered_pop,
+
+  output logic         uio_valid,
+  output logic [127:0] uio_hdr,
+  output logic         uio_write,
+  output logic [7:0]   uio_seq,
+  output logic         uio_error,
+  input  logic         uio_pop
+);
+
+  // stream buffers
+  logic         request_pop;
+  logic         request_valid;
+  logic [130:0] request_head;
+
+  ctu_stream_buffer #(
+    .WIDTH (131)
+  ) u_request (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .enable    (configured),
+    .in_valid  (req_valid),
+    .in_data   (req_hdr),
+    .in_ready  (req_ready),
+    .out_valid (request_valid),
+    .out_data  (request_head),
+    .out_pop   (request_pop)
+  );
+
+  ctu_stream_buffer #(
+    .WIDTH (128)
+  ) u_completion (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .enable    (configured),
+    .in_valid  (cpl_valid),
+    .in_data   (cpl_hdr),
+    .in_ready  (cpl_ready),
+    .out_valid (completion_valid),
+    .out_data  (completion_hdr),
+    .out_pop   (completion_pop)
+  );
+
+  // classify the request at the head
+  logic [2:0] head_class;
+  logic       head_posted;
+  logic       head_uio_read;
+  logic       head_uio_write;
+  logic       head_ordered;
+
+  assign head_class = request_head[130:128];
+  assign head_posted = head_class == 3'd0;
+  assign head_uio_read = head_class == 3'd2;
+  assign head_uio_write = head_class == 3'd3;
+  assign head_ordered = !head_posted && !head_uio_read && !head_uio_write;
+
+  // UIO-write windows
+  logic [8:0] issue_count;
+  logic [8:0] outstanding_gap;
+  logic [8:0] snapshot_gap;
+  logic       window_open;
+
+  assign outstanding_gap = issue_count - completion_count;
+  assign snapshot_gap = issue_count - posted_oldest_snapshot;
+  assign window_open = outstanding_gap < 9'd256 && !(posted_nonempty && snapshot_gap >= 9'd255);
+
+  // dispatch to the posted queue and the class FIFOs
+  logic       posted_drop;
+  logic       ordered_push;
+  logic       uio_push;
+  logic [1:0] ordered_count;
+  logic [1:0] uio_count;
+
+  assign posted_write_valid = request_valid && head_posted && !fenced;
+  assign posted_write_data = request_head[127:0];
+  assign posted_write_snapshot = issue_count;
+  assign posted_drop = request_valid && head_posted && fenced;
+  assign ordered_push = request_valid && head_ordered && ordered_count != 2'd2;
+  assign uio_push = request_valid && (head_uio_read || (head_uio_write && window_open)) && uio_count != 2'd2;
+  assign request_pop = posted_write_done || posted_drop || ordered_push || uio_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_count <= 9'd0;
+    end else if (uio_push && head_uio_write) begin
+      issue_count <= issue_count + 9'd1;
+    end
+  end
+
+  // ordered FIFO
+  logic       ordered_write_index;
+  logic       ordered_read_index;
+  logic [6:0] ordered_pointer [2];
+  logic [1:0] ordered_passed_flag;
+  logic [1:0] ordered_error_flag;
+
+  ctu_pair_fifo #(
+    .WIDTH (128)
+  ) u_ordered (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (ordered_push),
+    .push_data   (request_head[127:0]),
+    .pop         (ordered_pop),
+    .out_valid   (ordered_valid),
+    .out_data    (ordered_hdr),
+    .count       (ordered_count),
+    .write_index (ordered_write_index),
+    .read_index  (ordered_read_index)
+  );
+
+  // an ordered entry bids once every posted write accepted before it has been granted
+  for (genvar e = 0; e < 2; e++) begin : g_ordered_flag
+    logic entry_push;
+
+    assign entry_push = ordered_push && ordered_write_index == 1'(e);
+
+    always_ff @(posedge clk) begin
+      if (entry_push) begin
+        ordered_pointer[e] <= posted_write_pointer;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ordered_passed_flag[e] <= 1'b0;
+        ordered_error_flag[e] <= 1'b0;
+      end else if (entry_push) begin
+        ordered_passed_flag[e] <= fenced || posted_grant_pointer == posted_write_pointer;
+        ordered_error_flag[e] <= fenced;
+      end else begin
+        ordered_passed_flag[e] <= ordered_passed_flag[e] || fenced || posted_grant_pointer == ordered_pointer[e];
+      end
+    end
+  end
+
+  assign ordered_passed = ordered_passed_flag[ordered_read_index];
+  assign ordered_error = ordered_error_flag[ordered_read_index] || fenced;
+
+  // UIO FIFO
+  logic       uio_write_index;
+  logic       uio_read_index;
+  logic [1:0] uio_entry_valid;
+  logic [1:0] uio_write_flag;
+  logic [1:0] uio_error_flag;
+  logic [1:0] uio_write_queued;
+
+  ctu_pair_fifo #(
+    .WIDTH (137)
+  ) u_uio (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (uio_push),
+    .push_data   ({head_uio_write, issue_count[7:0], request_head[127:0]}),
+    .pop         (uio_pop),
+    .out_valid   (uio_valid),
+    .out_data    ({uio_write, uio_seq, uio_hdr}),
+    .count       (uio_count),
+    .write_index (uio_write_index),
+    .read_index  (uio_read_index)
+  );
+
+  for (genvar e = 0; e < 2; e++) begin : g_uio_flag
+    assign uio_entry_valid[e] = uio_count == 2'd2 || (uio_count == 2'd1 && uio_read_index == 1'(e));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        uio_write_flag[e] <= 1'b0;
+        uio_error_flag[e] <= 1'b0;
+      end else if (uio_push && uio_write_index == 1'(e)) begin
+        uio_write_flag[e] <= head_uio_write;
+        uio_error_flag[e] <= fenced;
+      end
+    end
+  end
+
+  assign uio_error = uio_error_flag[uio_read_index] || fenced;
+
+  // UIO writes still queued here have sequence numbers but no tag yet
+  assign uio_write_queued = uio_entry_valid & uio_write_flag;
+  assign issue_settled = issue_count - 9'(uio_write_queued[0]) - 9'(uio_write_queued[1]);
+
+endmodule

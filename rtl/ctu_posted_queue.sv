@@ -1,0 +1,178 @@
+module ctu_posted_queue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         fenced,
+
+  input  logic         write_valid,
+  input  logic [127:0] write_data,
+  input  logic [8:0]   write_snapshot,
+  output logic         write_done,
+  output logic [6:0]   write_pointer,
+  output logic [6:0]   grant_pointer,
+  output logic         nonempty,
+  output logic [8:0]   oldest_snapshot,
+
+  input  logic [8:0]   completion_count,
+  output logic         release_valid,
+  output logic [127:0] release_hdr,
+  input  logic         release_grant
+);
+
+  typedef enum logic [1:0] {
+    STAGE_IDLE,
+    STAGE_FIRST,
+    STAGE_HELD,
+    STAGE_SECOND
+  } stage_t;
+
+  // write side, two words an entry
+  logic        full;
+  logic        write_half;
+  logic        write_enable;
+  logic [6:0]  ram_write_address;
+  logic [63:0] ram_write_data;
+
+  assign full = write_pointer - grant_pointer == 7'd64;
+  assign write_enable = write_valid && !full && !fenced;
+  assign write_done = write_enable && write_half;
+  assign ram_write_address = {write_pointer[5:0], write_half};
+  assign ram_write_data = write_half ? write_data[127:64] : write_data[63:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fenced) begin
+      write_half <= 1'b0;
+    end else if (write_enable) begin
+      write_half <= !write_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 7'd0;
+    end else if (write_done) begin
+      write_pointer <= write_pointer + 7'd1;
+    end
+  end
+
+  // UIO-write issue count at acceptance, one gated entry a posted write
+  logic [8:0] snapshot [64];
+
+  for (genvar e = 0; e < 64; e++) begin : g_snapshot
+    logic entry_clk;
+
+    ctu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_done && write_pointer[5:0] == 6'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [8:0] value;
+
+    always_ff @(posedge entry_clk) begin
+      value <= write_snapshot;
+    end
+
+    assign snapshot[e] = value;
+  end
+
+  assign nonempty = write_pointer != grant_pointer;
+  assign oldest_snapshot = snapshot[grant_pointer[5:0]];
+
+  // read side: the first word waits in a register, the second is read again each cycle until it is taken
+  stage_t      stage;
+  logic [6:0]  read_pointer;
+  logic [6:0]  read_pointer_next;
+  logic        release_loaded;
+  logic        release_retired;
+  logic        fetch_second;
+  logic        load_release;
+  logic        fetch_next;
+  logic        read_enable;
+  logic [6:0]  ram_read_address;
+  logic [63:0] ram_read_data;
+  logic [63:0] first_word;
+  logic [8:0]  retire_gap;
+
+  assign fetch_second = release_retired || !release_loaded;
+  assign load_release = stage == STAGE_SECOND && !release_loaded;
+  assign read_pointer_next = read_pointer + 7'(load_release);
+  assign fetch_next = (stage == STAGE_IDLE || load_release) && read_pointer_next != write_pointer;
+
+  always_comb begin
+    read_enable = 1'b0;
+    ram_read_address = {read_pointer[5:0], 1'b1};
+    if (fetch_next) begin
+      read_enable = 1'b1;
+      ram_read_address = {read_pointer_next[5:0], 1'b0};
+    end else if (stage != STAGE_IDLE && !load_release && fetch_second) begin
+      read_enable = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage <= STAGE_IDLE;
+    end else if (fenced) begin
+      stage <= STAGE_IDLE;
+    end else if (fetch_next) begin
+      stage <= STAGE_FIRST;
+    end else if (stage == STAGE_IDLE || load_release) begin
+      stage <= STAGE_IDLE;
+    end else if (fetch_second) begin
+      stage <= STAGE_SECOND;
+    end else begin
+      stage <= STAGE_HELD;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage == STAGE_FIRST) begin
+      first_word <= ram_read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_release) begin
+      release_hdr <= {ram_read_data, first_word};
+    end
+  end
+
+  // retire decision: every UIO write that the port accepted earlier has completed
+  assign retire_gap = completion_count - oldest_snapshot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= 7'd0;
+      grant_pointer <= 7'd0;
+      release_loaded <= 1'b0;
+      release_retired <= 1'b0;
+    end else if (fenced) begin
+      read_pointer <= write_pointer;
+      grant_pointer <= write_pointer;
+      release_loaded <= 1'b0;
+      release_retired <= 1'b0;
+    end else begin
+      read_pointer <= read_pointer_next;
+      if (release_grant) begin
+        grant_pointer <= grant_pointer + 7'd1;
+      end
+      release_loaded <= load_release || (release_loaded && !release_grant);
+      release_retired <= (load_release || release_loaded) && retire_gap < 9'd256;
+    end
+  end
+
+  assign release_valid = release_loaded && release_retired;
+
+  ctu_queue_ram u_ram (
+    .clk           (clk),
+    .read_enable   (read_enable),
+    .read_address  (ram_read_address),
+    .read_data     (ram_read_data),
+    .write_enable  (write_enable),
+    .write_address (ram_write_address),
+    .write_data    (ram_write_data)
+  );
+
+endmodule
