@@ -25,18 +25,22 @@ module ctu_egress (
   logic         out_take;
   logic         from_storage;
   logic         store;
+  logic         write_entry;
 
   assign pop = egr_valid && egr_ready;
   assign out_take = !egr_valid || pop;
   assign from_storage = out_take && stored != 3'd0;
   assign store = push_valid && !(out_take && stored == 3'd0);
 
+  // the entry is written whenever the output register is occupied, so the gate enable does not wait for egr_ready
+  assign write_entry = push_valid && (egr_valid || stored != 3'd0);
+
   for (genvar e = 0; e < STORED; e++) begin : g_entry
     logic entry_clk;
 
     ctu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (store && write_pointer == 3'(e)),
+      .enable    (write_entry && write_pointer == 3'(e)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

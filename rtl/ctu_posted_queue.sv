@@ -127,16 +127,29 @@ module ctu_posted_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage == STAGE_FIRST) begin
-      first_word <= ram_read_data;
-    end
+  logic first_clk;
+  logic release_clk;
+
+  ctu_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (stage == STAGE_FIRST),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_word <= ram_read_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (load_release) begin
-      release_hdr <= {ram_read_data, first_word};
-    end
+  ctu_clock_gate u_release_gate (
+    .clk       (clk),
+    .enable    (load_release),
+    .scan_en   (scan_en),
+    .gated_clk (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
+    release_hdr <= {ram_read_data, first_word};
   end
 
   // retire decision: every UIO write that the port accepted earlier has completed

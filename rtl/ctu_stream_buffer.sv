@@ -23,12 +23,13 @@ module ctu_stream_buffer #(
   assign push = in_valid && in_ready;
   assign count_next = count + 2'(push) - 2'(out_pop);
 
+  // the free entry follows the input while the buffer is ready, so no gate enable depends on an input port
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic entry_clk;
 
     ctu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && write_index == 1'(e)),
+      .enable    (in_ready && write_index == 1'(e)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
