@@ -1,0 +1,87 @@
+{
+  "top": "ctu_bank",
+  "files": [
+    "rtl/ctu_ecc_encode.sv",
+    "rtl/ctu_ecc_decode.sv",
+    "rtl/ctu_tag_ram.sv",
+    "rtl/ctu_bank_first.sv",
+    "rtl/ctu_bank_tags.sv",
+    "rtl/ctu_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ctu_tb",
+    "files": [
+      "rtl/ctu_sync.sv",
+      "rtl/ctu_reset_sync.sv",
+      "rtl/ctu_clock_gate.sv",
+      "rtl/ctu_control_counter.sv",
+      "rtl/ctu_control_apb.sv",
+      "rtl/ctu_control_core.sv",
+      "rtl/ctu_control.sv",
+      "rtl/ctu_stream_buffer.sv",
+      "rtl/ctu_pair_fifo.sv",
+      "rtl/ctu_ingress.sv",
+      "rtl/ctu_queue_ram.sv",
+      "rtl/ctu_posted_queue.sv",
+      "rtl/ctu_allocator.sv",
+      "rtl/ctu_crossbar.sv",
+      "rtl/ctu_ordered_ring.sv",
+      "rtl/ctu_retire.sv",
+      "rtl/ctu_containment.sv",
+      "rtl/ctu_timeout.sv",
+      "rtl/ctu_egress.sv",
+      "rtl/ctu_top.sv",
+      "tb/ctu_reference.sv",
+      "tb/ctu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=ordering +seed=2",
+      "+test=linkdown +seed=3",
+      "+test=timeout +seed=4",
+      "+test=ecc +seed=5",
+      "+test=unexpected +seed=6",
+      "+test=window +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=reset_core +seed=9",
+      "+test=reset_apb +seed=10",
+      "+test=reset_both +seed=11",
+      "+test=reset_crossing +seed=12"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/ctu_reference.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ctu_bank/config.mk",
+    "sdc": [
+      "constraints/ctu_bank.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

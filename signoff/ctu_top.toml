@@ -1,0 +1,21 @@
+include = "signoff/ctu_top.limits.toml"
+design = "designs/ctu_top.json"
+
+# the flow's synthesized netlist, routed database and GDS
+[files]
+synth = "build/flow/ctu_top/results/1_2_yosys.v"
+odb = "build/flow/ctu_top/results/6_final.odb"
+gds = "build/flow/ctu_top/results/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis, and the RTL ties the scan outputs low"

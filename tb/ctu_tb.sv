@@ -1,0 +1,1615 @@
+`timescale 1ns/1ps
+
+module ctu_tb;
+  import ctu_reference::*;
+
+  localparam realtime PCLK_PERIOD = 10.0;
+  localparam realtime RESET_LENGTH = 320.0;
+  localparam realtime CONFIG_DELAY = 160.0;
+
+  localparam logic [11:0] ADDRESS_CTRL = 12'h000;
+  localparam logic [11:0] ADDRESS_TIMEOUT = 12'h004;
+  localparam logic [11:0] ADDRESS_ECC_INJECT = 12'h008;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
+  localparam logic [11:0] ADDRESS_UNEXPECTED = 12'h010;
+  localparam logic [11:0] ADDRESS_ECC_CORRECTED = 12'h014;
+  localparam logic [11:0] ADDRESS_ECC_UNCORRECTABLE = 12'h018;
+  localparam logic [11:0] ADDRESS_TIMEOUTS = 12'h01C;
+
+  class apb_operation;
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    bit done;
+    bit error;
+    bit aborted;
+    int wait_states;
+  endclass
+
+  string test;
+  int seed;
+  realtime clk_period;
+  realtime clk_high;
+
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  logic [3:0] link_up;
+  logic scan_en;
+  logic [23:0] scan_in;
+  logic [23:0] scan_out;
+
+  logic [3:0] req_valid;
+  logic [3:0] req_ready;
+  logic [3:0] cpl_valid;
+  logic [3:0] cpl_ready;
+  logic [3:0] egr_valid;
+  logic [3:0] egr_ready;
+  header_t req_hdr [4];
+  header_t cpl_hdr [4];
+  header_t egr_hdr [4];
+
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  ctu_top dut (
+    .req0_valid(req_valid[0]),
+    .req0_hdr(req_hdr[0]),
+    .req0_ready(req_ready[0]),
+    .cpl0_valid(cpl_valid[0]),
+    .cpl0_hdr(cpl_hdr[0]),
+    .cpl0_ready(cpl_ready[0]),
+    .egr0_valid(egr_valid[0]),
+    .egr0_hdr(egr_hdr[0]),
+    .egr0_ready(egr_ready[0]),
+    .req1_valid(req_valid[1]),
+    .req1_hdr(req_hdr[1]),
+    .req1_ready(req_ready[1]),
+    .cpl1_valid(cpl_valid[1]),
+    .cpl1_hdr(cpl_hdr[1]),
+    .cpl1_ready(cpl_ready[1]),
+    .egr1_valid(egr_valid[1]),
+    .egr1_hdr(egr_hdr[1]),
+    .egr1_ready(egr_ready[1]),
+    .req2_valid(req_valid[2]),
+    .req2_hdr(req_hdr[2]),
+    .req2_ready(req_ready[2]),
+    .cpl2_valid(cpl_valid[2]),
+    .cpl2_hdr(cpl_hdr[2]),
+    .cpl2_ready(cpl_ready[2]),
+    .egr2_valid(egr_valid[2]),
+    .egr2_hdr(egr_hdr[2]),
+    .egr2_ready(egr_ready[2]),
+    .req3_valid(req_valid[3]),
+    .req3_hdr(req_hdr[3]),
+    .req3_ready(req_ready[3]),
+    .cpl3_valid(cpl_valid[3]),
+    .cpl3_hdr(cpl_hdr[3]),
+    .cpl3_ready(cpl_ready[3]),
+    .egr3_valid(egr_valid[3]),
+    .egr3_hdr(egr_hdr[3]),
+    .egr3_ready(egr_ready[3]),
+    .link_up(link_up),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  ctu_reference_model model;
+  ctu_fabric fabric;
+  ctu_random random;
+
+  // clocks
+
+  initial begin
+    clk_period = 0.943;
+    if ($value$plusargs("period_ns=%f", clk_period))
+      $display("clk period %0.3f ns", clk_period);
+    clk_high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(clk_period - clk_high) clk = 1'b1;
+      #(clk_high) clk = 1'b0;
+    end
+  end
+
+  // pclk runs at an odd phase to clk
+  initial begin
+    pclk = 1'b0;
+    #3.217;
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+  end
+
+  // stream engine: samples at the rising edge, drives at the falling edge
+
+  int cycle;
+  logic [3:0] drive_req_valid;
+  logic [3:0] drive_cpl_valid;
+  logic [3:0] drive_egr_ready;
+  header_t drive_req_hdr [4];
+  header_t drive_cpl_hdr [4];
+
+  ctu_request request_queue [4][$];
+  bit presenting_request [4];
+  ctu_request presented_request [4];
+  bit presenting_completion [4];
+  ctu_completion presented_completion [4];
+
+  int egress_mode [4];
+  int egress_percent [4];
+  bit egress_waiting [4];
+  int egress_first [4];
+  header_t egress_held [4];
+  int egress_transfers [4];
+  int accepted_requests [4];
+  int accepted_completions [4];
+
+  bit traffic_on [4];
+  int traffic_weight [4][4];
+  int request_gap [4];
+
+  realtime last_rise;
+  realtime last_fall;
+  int trace_from = -1;
+  int trace_to = -1;
+  bit measure_lookup;
+  int lookup_max [4];
+  int lookup_samples [4];
+
+  realtime core_reset_at;
+  realtime apb_reset_at;
+  int core_reset_edges;
+
+  function automatic void refill(int port);
+    int pick;
+    int total;
+    int kind;
+    if (!traffic_on[port] || request_queue[port].size() >= 2)
+      return;
+    total = traffic_weight[port][0] + traffic_weight[port][1] + traffic_weight[port][2] + traffic_weight[port][3];
+    pick = random.range(0, total - 1);
+    kind = 0;
+    while (pick >= traffic_weight[port][kind]) begin
+      pick -= traffic_weight[port][kind];
+      kind++;
+    end
+    request_queue[port].push_back(model.make_request(port, kind));
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (rst_n !== 1'b1) begin
+      // the first edge after an asynchronous assertion still shows the old registers
+      if (core_reset_edges >= 1) begin
+        if (req_ready !== 4'd0 || cpl_ready !== 4'd0)
+          model.fail($sformatf("ready high while rst_n is asserted (req %b, cpl %b)", req_ready, cpl_ready));
+        if (egr_valid !== 4'd0)
+          model.fail($sformatf("egress valid while rst_n is asserted (%b)", egr_valid));
+      end
+      core_reset_edges++;
+    end else begin
+      core_reset_edges = 0;
+    end
+    if (presetn !== 1'b1 && $realtime - apb_reset_at > 2.0 * PCLK_PERIOD) begin
+      if (req_ready !== 4'd0 || cpl_ready !== 4'd0)
+        model.fail($sformatf("ready high while presetn is asserted (req %b, cpl %b)", req_ready, cpl_ready));
+    end
+  endfunction
+
+  always @(posedge clk) begin : engine
+    ctu_request issued;
+    int latency;
+    cycle++;
+    model.cycle = cycle;
+    if (cycle > 1 && $realtime - last_rise > 1.5 * clk_period)
+      model.fail($sformatf("the simulator lost a rising edge of clk before %0.3f ns", $realtime));
+    last_rise = $realtime;
+    check_reset_outputs();
+    if (cycle >= trace_from && cycle <= trace_to)
+      for (int p = 0; p < 4; p++)
+        $display("trace %0d %0.3f port %0d: req %b%b %0d, cpl %b%b %0d, egr %b%b %h", cycle, $realtime, p, req_valid[p], req_ready[p],
+                 req_hdr[p][31:0], cpl_valid[p], cpl_ready[p], cpl_hdr[p][30:0], egr_valid[p], egr_ready[p],
+                 egr_hdr[p]);
+
+    for (int p = 0; p < 4; p++) begin
+      if (egr_valid[p] === 1'b1) begin
+        if (!egress_waiting[p]) begin
+          egress_waiting[p] = 1;
+          egress_first[p] = cycle;
+          egress_held[p] = egr_hdr[p];
+        end else if (egr_hdr[p] !== egress_held[p]) begin
+          model.fail($sformatf("egr%0d header changed before its transfer\n  was %h\n  now %h", p,
+                               egress_held[p], egr_hdr[p]));
+          egress_held[p] = egr_hdr[p];
+        end
+        if (egr_ready[p] === 1'b1) begin
+          issued = model.egress(p, egr_hdr[p], egress_first[p], latency);
+          if (issued != null)
+            fabric.issued(issued);
+          if (latency >= 0 && measure_lookup) begin
+            int bank;
+            bank = int'(model.last_restored.header[41:40]);
+            lookup_samples[bank]++;
+            if (latency > lookup_max[bank])
+              lookup_max[bank] = latency;
+            $display("lookup latency port %0d bank %0d: %0d cycles", p, bank, latency);
+          end
+          egress_waiting[p] = 0;
+          egress_transfers[p]++;
+        end
+      end else begin
+        if (egress_waiting[p] && rst_n === 1'b1)
+          model.fail($sformatf("egr%0d valid fell before its transfer", p));
+        egress_waiting[p] = 0;
+      end
+
+      if (req_valid[p] === 1'b1 && req_ready[p] === 1'b1) begin
+        model.request_accepted(p, req_hdr[p]);
+        presenting_request[p] = 0;
+        accepted_requests[p]++;
+      end
+
+      if (cpl_valid[p] === 1'b1 && cpl_ready[p] === 1'b1) begin
+        model.completion_accepted(p, cpl_hdr[p]);
+        presenting_completion[p] = 0;
+        accepted_completions[p]++;
+      end
+    end
+
+    fabric.tick();
+
+    for (int p = 0; p < 4; p++) begin
+      if (!presenting_request[p]) begin
+        refill(p);
+        if (request_queue[p].size() > 0 && (request_gap[p] == 0 || !random.chance(request_gap[p]))) begin
+          presented_request[p] = request_queue[p].pop_front();
+          presenting_request[p] = 1;
+        end
+      end
+      drive_req_valid[p] = presenting_request[p];
+      if (presenting_request[p])
+        drive_req_hdr[p] = presented_request[p].header;
+
+      if (!presenting_completion[p] && fabric.ready[p].size() > 0) begin
+        presented_completion[p] = fabric.ready[p].pop_front();
+        presenting_completion[p] = 1;
+      end
+      drive_cpl_valid[p] = presenting_completion[p];
+      if (presenting_completion[p])
+        drive_cpl_hdr[p] = presented_completion[p].header;
+
+      case (egress_mode[p])
+        0: drive_egr_ready[p] = 1'b1;
+        1: drive_egr_ready[p] = random.chance(egress_percent[p]);
+        default: drive_egr_ready[p] = 1'b0;
+      endcase
+    end
+
+    if (model.errors >= 20) begin
+      $display("BENCH FAIL: stopping after %0d errors", model.errors);
+      model.summary();
+      $finish;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (cycle > 1 && $realtime - last_fall > 1.5 * clk_period)
+      model.fail($sformatf("the simulator lost a falling edge of clk before %0.3f ns", $realtime));
+    last_fall = $realtime;
+    req_valid = drive_req_valid;
+    cpl_valid = drive_cpl_valid;
+    egr_ready = drive_egr_ready;
+    for (int p = 0; p < 4; p++) begin
+      req_hdr[p] = drive_req_hdr[p];
+      cpl_hdr[p] = drive_cpl_hdr[p];
+    end
+  end
+
+  // a core reset also clears the senders
+  function automatic void abort_streams();
+    for (int p = 0; p < 4; p++) begin
+      presenting_request[p] = 0;
+      presenting_completion[p] = 0;
+      request_queue[p].delete();
+    end
+    drive_req_valid = 4'd0;
+    drive_cpl_valid = 4'd0;
+    req_valid = 4'd0;
+    cpl_valid = 4'd0;
+  endfunction
+
+  // APB engine: samples at the rising edge of pclk, drives at the falling edge
+
+  apb_operation apb_queue[$];
+  apb_operation apb_current;
+  int apb_phase;
+  int apb_reset_edges;
+  int apb_released_edges;
+  int pclk_cycle;
+  logic drive_psel;
+  logic drive_penable;
+  logic drive_pwrite;
+  logic [11:0] drive_paddr;
+  logic [31:0] drive_pwdata;
+
+  always @(posedge pclk) begin : apb_engine
+    bit early;
+    pclk_cycle++;
+    if (presetn !== 1'b1) begin
+      if (apb_reset_edges >= 1 && apb_pready !== 1'b0)
+        model.fail("apb_pready high while presetn is asserted");
+      apb_reset_edges++;
+      apb_released_edges = 0;
+      if (apb_current != null) begin
+        apb_current.aborted = 1;
+        apb_current.done = 1;
+        apb_current = null;
+      end
+      apb_phase = 0;
+      drive_psel = 1'b0;
+      drive_penable = 1'b0;
+    end else begin
+      apb_reset_edges = 0;
+      early = apb_released_edges < 3;
+      if (early) begin
+        apb_released_edges++;
+        if (apb_pready !== 1'b0)
+          model.fail($sformatf("apb_pready high in pclk cycle %0d after the release of presetn", apb_released_edges));
+      end
+      if (apb_phase == 1) begin
+        apb_phase = 2;
+        drive_penable = 1'b1;
+      end else if (apb_phase == 2) begin
+        if (apb_pready === 1'b1) begin
+          if (!apb_current.write)
+            apb_current.data = apb_prdata;
+          apb_current.error = apb_pslverr;
+          apb_current.done = 1;
+          if (apb_current.wait_states > 0)
+            $display("APB access to %03h completed after %0d wait states", apb_current.address,
+                     apb_current.wait_states);
+          apb_current = null;
+          apb_phase = 0;
+          drive_psel = 1'b0;
+          drive_penable = 1'b0;
+        end else begin
+          apb_current.wait_states++;
+          if (!early)
+            model.fail($sformatf("APB access to %03h took a wait state", apb_current.address));
+          if (apb_current.wait_states > 32) begin
+            apb_current.aborted = 1;
+            apb_current.done = 1;
+            apb_current = null;
+            apb_phase = 0;
+            drive_psel = 1'b0;
+            drive_penable = 1'b0;
+          end
+        end
+      end
+      if (apb_phase == 0 && apb_queue.size() > 0) begin
+        apb_current = apb_queue.pop_front();
+        drive_psel = 1'b1;
+        drive_penable = 1'b0;
+        drive_pwrite = apb_current.write;
+        drive_paddr = apb_current.address;
+        drive_pwdata = apb_current.write ? apb_current.data : 32'(random.next());
+        apb_phase = 1;
+      end
+    end
+  end
+
+  always @(negedge pclk) begin
+    apb_psel <= drive_psel;
+    apb_penable <= drive_penable;
+    apb_pwrite <= drive_pwrite;
+    apb_paddr <= drive_paddr;
+    apb_pwdata <= drive_pwdata;
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] result, output bit error);
+    apb_operation operation = new();
+    operation.write = write;
+    operation.address = address;
+    operation.data = data;
+    apb_queue.push_back(operation);
+    while (!operation.done)
+      @(posedge pclk);
+    if (operation.aborted)
+      model.fail($sformatf("APB access to %03h did not complete", address));
+    result = operation.data;
+    error = operation.error;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] result;
+    bit error;
+    apb_access(1, address, data, result, error);
+    if (error)
+      model.fail($sformatf("APB write to %03h answered with pslverr", address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(0, address, 32'd0, data, error);
+    if (error)
+      model.fail($sformatf("APB read of %03h answered with pslverr", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== value)
+      model.fail($sformatf("%s: register %03h reads %h, expected %h", what, address, data, value));
+  endtask
+
+  // helpers
+
+  logic [3:0] ctrl_value;
+  int timeout_value;
+  int expected_corrected;
+  int expected_uncorrectable;
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // a point between clock edges, for asynchronous inputs
+  task automatic off_edge(input real fraction);
+    @(posedge clk);
+    #(clk_period * fraction);
+  endtask
+
+  function automatic ctu_request send(input int port, input int kind, input answer_t answer = ANSWER_NORMAL);
+    ctu_request request = model.make_request(port, kind);
+    request.answer = answer;
+    request_queue[port].push_back(request);
+    return request;
+  endfunction
+
+  function automatic void traffic(input int port, input int posted, input int ordered, input int uio_read,
+                                  input int uio_write);
+    traffic_weight[port][0] = posted;
+    traffic_weight[port][1] = ordered;
+    traffic_weight[port][2] = uio_read;
+    traffic_weight[port][3] = uio_write;
+    traffic_on[port] = 1;
+  endfunction
+
+  function automatic void traffic_stop();
+    for (int p = 0; p < 4; p++)
+      traffic_on[p] = 0;
+  endfunction
+
+  function automatic ctu_completion inject(input int port, input logic [13:0] tag);
+    ctu_completion completion;
+    int length = random.range(0, 31);
+    completion = model.make_completion(port, tag, null, length, random.range(0, 4095), random.chance(20) ? 1 : 0);
+    fabric.ready[port].push_back(completion);
+    return completion;
+  endfunction
+
+  task automatic wait_state(input ctu_request request, input request_state_t state, input int limit,
+                            input string what);
+    int start = cycle;
+    while (request.state < state) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        model.fail($sformatf("%s: %s still %s after %0d cycles", what, request.describe(),
+                             request.state.name(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ended(input ctu_request request, input end_kind_t kind, input int limit, input string what);
+    wait_state(request, REQUEST_ENDED, limit, what);
+    if (request.state == REQUEST_ENDED && kind != END_NONE && request.end_kind != kind)
+      model.fail($sformatf("%s: %s ended by %s in cycle %0d, expected %s (accepted in cycle %0d, issued in %0d)",
+                           what, request.describe(), request.end_kind.name(), request.end_cycle, kind.name(),
+                           request.accept_cycle, request.issue_cycle));
+  endtask
+
+  function automatic bit streams_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (request_queue[p].size() > 0 || presenting_request[p] || presenting_completion[p] || egr_valid[p] === 1'b1)
+        return 0;
+    end
+    return fabric.idle();
+  endfunction
+
+  task automatic drain(input int limit, input string what);
+    int start = cycle;
+    int quiet = 0;
+    traffic_stop();
+    while (quiet < 40) begin
+      @(posedge clk);
+      if (streams_idle() && model.live_count(-1, 0) == 0)
+        quiet++;
+      else
+        quiet = 0;
+      if (cycle - start > limit) begin
+        model.fail($sformatf("%s: not drained after %0d cycles (%0d requests live, %0d held by the fabric)", what,
+                             limit, model.live_count(-1, 1), fabric.held.size()));
+        model.final_check();
+        return;
+      end
+    end
+  endtask
+
+  task automatic config_settle();
+    #(CONFIG_DELAY);
+    cycles(8);
+  endtask
+
+  task automatic set_ctrl(input logic [3:0] enable);
+    logic [3:0] previous = ctrl_value;
+    for (int p = 0; p < 4; p++) begin
+      if (!enable[p] && previous[p])
+        model.fence_begin(p, PORT_UNSURE);
+      if (enable[p] && !previous[p])
+        model.fence_set(p, PORT_UNSURE);
+    end
+    ctrl_value = enable;
+    apb_write(ADDRESS_CTRL, {28'd0, enable});
+    config_settle();
+    for (int p = 0; p < 4; p++) begin
+      if (!enable[p])
+        model.fence_set(p, PORT_FENCED);
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (enable[p] && !previous[p] && link_up[p])
+        wait_unfenced(p, "port enabled again");
+    end
+  endtask
+
+  task automatic set_timeout(input int period);
+    if (period != 0 && (timeout_value == 0 || period < timeout_value))
+      model.timeout_period = period;
+    timeout_value = period;
+    apb_write(ADDRESS_TIMEOUT, period);
+    config_settle();
+    model.timeout_period = period;
+  endtask
+
+  task automatic arm_injection(input int kind, input int bank);
+    apb_write(ADDRESS_ECC_INJECT, (bank << 4) | kind);
+    config_settle();
+  endtask
+
+  task automatic wait_fenced(input int port, input int limit, input string what);
+    logic [31:0] status;
+    int start = pclk_cycle;
+    do begin
+      apb_read(ADDRESS_STATUS, status);
+      if (pclk_cycle - start > limit) begin
+        model.fail($sformatf("%s: STATUS never showed port %0d fenced (%h)", what, port, status));
+        return;
+      end
+    end while (status[4 + port] !== 1'b1);
+  endtask
+
+  task automatic wait_unfenced(input int port, input string what);
+    logic [31:0] status;
+    int start = pclk_cycle;
+    do begin
+      apb_read(ADDRESS_STATUS, status);
+      if (pclk_cycle - start > 400) begin
+        model.fail($sformatf("%s: port %0d still fenced after 400 pclk periods (STATUS %h, %0d requests live)",
+                             what, port, status, model.live_count(port, 1)));
+        return;
+      end
+    end while (status[4 + port] !== 1'b0 || status[0] !== 1'b1);
+    model.fence_end(port);
+  endtask
+
+  task automatic link_down(input int port);
+    off_edge(0.31);
+    link_up[port] = 1'b0;
+    model.fence_begin(port, PORT_UNSURE);
+    cycles(10);
+    model.fence_set(port, PORT_FENCED);
+  endtask
+
+  task automatic link_restore(input int port);
+    off_edge(0.59);
+    link_up[port] = 1'b1;
+    model.fence_set(port, PORT_UNSURE);
+    wait_unfenced(port, "link restored");
+  endtask
+
+  // readys must stay low for a while and rise within 16 pclk periods of the later release
+  task automatic wait_readys(input realtime released, input string what);
+    int low_cycles = 0;
+    while (!(cpl_ready === 4'hF && req_ready !== 4'd0)) begin
+      @(posedge clk);
+      low_cycles++;
+      if ($realtime - released > 16.0 * PCLK_PERIOD + 2.0 * clk_period) begin
+        model.fail($sformatf("%s: readys (req %b, cpl %b) not up 16 pclk periods after the release", what,
+                             req_ready, cpl_ready));
+        return;
+      end
+    end
+    if ($realtime - released < 2.0 * clk_period)
+      model.fail($sformatf("%s: readys rose %0.3f ns after the release, before any configuration could arrive",
+                           what, $realtime - released));
+    $display("%s: readys up %0.1f ns after the release", what, $realtime - released);
+  endtask
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    core_reset_at = $realtime;
+    abort_streams();
+    drive_egr_ready = 4'd0;
+    egr_ready = 4'd0;
+    model.core_reset();
+    fabric.forget_all();
+    expected_corrected = 0;
+    expected_uncorrectable = 0;
+  endtask
+
+  // after a core reset the configuration that APB holds is applied again
+  function automatic void fences_from_configuration();
+    for (int p = 0; p < 4; p++) begin
+      if (ctrl_value[p] && link_up[p])
+        model.fence_end(p);
+      else
+        model.fence_begin(p, PORT_FENCED);
+    end
+  endfunction
+
+  task automatic power_on_reset();
+    realtime released;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    apb_reset_at = 0.0;
+    core_reset_at = 0.0;
+    #(RESET_LENGTH + 4.1);
+    presetn = 1'b1;
+    #1.3;
+    rst_n = 1'b1;
+    released = $realtime;
+    wait_readys(released, "power-on reset");
+  endtask
+
+  task automatic check_counters(input string what);
+    model.settle_completions();
+    #(CONFIG_DELAY + 20.0);
+    apb_expect(ADDRESS_UNEXPECTED, model.count_dropped_completions & 32'hFFFF, {what, ": UNEXPECTED"});
+    apb_expect(ADDRESS_ECC_CORRECTED, expected_corrected, {what, ": ECC_CORRECTED"});
+    apb_expect(ADDRESS_ECC_UNCORRECTABLE, expected_uncorrectable, {what, ": ECC_UNCORRECTABLE"});
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    int window = 3000;
+    int start_total;
+    int stop_total;
+    fabric.delay_low = 4;
+    fabric.delay_high = 16;
+    for (int p = 0; p < 4; p++)
+      traffic(p, 35, 15, 35, 15);
+    cycles(1500);
+
+    // posted writes and UIO reads can go to any bank
+    for (int p = 0; p < 4; p++)
+      traffic(p, 50, 0, 50, 0);
+    cycles(400);
+    start_total = egress_transfers[0] + egress_transfers[1] + egress_transfers[2] + egress_transfers[3];
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    cycles(window);
+    stop_total = egress_transfers[0] + egress_transfers[1] + egress_transfers[2] + egress_transfers[3];
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    $display("FIGURE headers_per_cycle %0.4f", real'(stop_total - start_total) / real'(window));
+    drain(4000, "workload");
+    check_counters("workload");
+  endtask
+
+  task automatic measure_latency();
+    ctu_request request;
+    measure_lookup = 1;
+    for (int b = 0; b < 4; b++) begin
+      request = send(0, KIND_ORDERED, ANSWER_HOLD);
+      wait_state(request, REQUEST_ISSUED, 100, "lookup latency");
+      cycles(20);
+      fabric.release_held(request, 0);
+      wait_ended(request, END_COMPLETION, 100, "lookup latency");
+      cycles(10);
+    end
+    for (int p = 1; p < 4; p++) begin
+      request = send(p, KIND_UIO_READ, ANSWER_HOLD);
+      wait_state(request, REQUEST_ISSUED, 100, "lookup latency");
+      cycles(20);
+      fabric.release_held(request, 0);
+      wait_ended(request, END_COMPLETION, 100, "lookup latency");
+      cycles(10);
+    end
+    measure_lookup = 0;
+    for (int b = 0; b < 4; b++) begin
+      if (lookup_samples[b] == 0)
+        model.fail($sformatf("no lookup latency measured at bank %0d", b));
+      $display("FIGURE lookup_cycles_bank%0d %0d", b, lookup_max[b]);
+      if (lookup_max[b] > 7)
+        model.fail($sformatf("uncontended lookup latency at bank %0d is %0d cycles, above 7", b, lookup_max[b]));
+    end
+  endtask
+
+  task automatic test_ordering();
+    ctu_request write;
+    ctu_request request;
+    ctu_request reads[$];
+    ctu_request posted[$];
+    int base;
+    int start_cycle;
+    int stop_cycle;
+    int during;
+    real rate;
+
+    measure_latency();
+
+    // mixed traffic, completions out of order
+    fabric.delay_low = 2;
+    fabric.delay_high = 40;
+    for (int p = 0; p < 4; p++) begin
+      traffic(p, 30, 25, 25, 20);
+      request_gap[p] = 20;
+    end
+    cycles(2500);
+    drain(4000, "mixed traffic");
+    for (int p = 0; p < 4; p++)
+      request_gap[p] = 0;
+
+    // two posted writes then one ordered read, repeated, on port 0
+    fabric.delay_low = 4;
+    fabric.delay_high = 8;
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    for (int i = 0; i < 160; i++) begin
+      void'(send(0, KIND_POSTED));
+      void'(send(0, KIND_POSTED));
+      request = send(0, KIND_ORDERED);
+      request.carries_data = 1;
+    end
+    base = model.count_left[0];
+    while (model.count_left[0] < base + 60)
+      @(posedge clk);
+    start_cycle = cycle;
+    while (model.count_left[0] < base + 260 && cycle - start_cycle < 2000)
+      @(posedge clk);
+    stop_cycle = cycle;
+    rate = 200.0 / real'(stop_cycle - start_cycle);
+    $display("FIGURE posted_rate_n2 %0.4f", rate);
+    if (rate < 0.47)
+      model.fail($sformatf("port 0 carried %0.3f posted writes a cycle with two posted writes per ordered read, below 0.47",
+                           rate));
+    drain(3000, "posted rate");
+    fabric.split_percent = 20;
+    fabric.error_percent = 3;
+
+    // posted writes wait for a UIO write whose completion is late, UIO reads pass them
+    write = send(1, KIND_UIO_WRITE, ANSWER_HOLD);
+    for (int i = 0; i < 16; i++)
+      void'(send(1, KIND_POSTED));
+    void'(send(1, KIND_ORDERED));
+    void'(send(1, KIND_ORDERED));
+    reads.delete();
+    for (int i = 0; i < 4; i++)
+      reads.push_back(send(1, KIND_UIO_READ));
+    foreach (reads[i])
+      wait_state(reads[i], REQUEST_ISSUED, 200, "UIO read behind waiting posted writes");
+    cycles(150);
+    fabric.release_held(write, 1);
+    drain(2000, "late UIO write completion");
+
+    // a completion burst beside posted writes on port 2
+    write = send(2, KIND_UIO_WRITE, ANSWER_HOLD);
+    for (int i = 0; i < 48; i++)
+      posted.push_back(send(2, KIND_POSTED));
+    reads.delete();
+    for (int i = 0; i < 48; i++) begin
+      reads.push_back(send(2, KIND_UIO_READ, ANSWER_HOLD));
+      reads[i].carries_data = 0;
+    end
+    foreach (reads[i])
+      wait_state(reads[i], REQUEST_ISSUED, 600, "completion burst");
+    cycles(20);
+    base = model.count_left[2];
+    fabric.release_held(write, 0);
+    foreach (reads[i])
+      fabric.release_held(reads[i], 0);
+    foreach (reads[i])
+      wait_ended(reads[i], END_COMPLETION, 600, "completion burst");
+    during = model.count_left[2] - base;
+    $display("completion burst: %0d of 48 posted writes left during 48 completions", during);
+    if (during < 12)
+      model.fail($sformatf("only %0d of 48 posted writes left beside a burst of 48 completions", during));
+    drain(2000, "completion burst");
+  endtask
+
+  task automatic test_linkdown();
+    int others [4];
+    int accepted_before;
+    logic [31:0] status;
+    fabric.delay_low = 4;
+    fabric.delay_high = 40;
+    for (int p = 0; p < 4; p++)
+      traffic(p, 30, 25, 25, 20);
+    cycles(300);
+    for (int p = 0; p < 4; p++) begin
+      // outstanding requests that only containment can end
+      for (int i = 0; i < 4; i++) begin
+        void'(send(p, KIND_ORDERED, ANSWER_NEVER));
+        void'(send(p, KIND_UIO_READ, ANSWER_NEVER));
+      end
+      void'(send(p, KIND_UIO_WRITE, ANSWER_NEVER));
+      void'(send(p, KIND_UIO_WRITE, ANSWER_NEVER));
+      cycles(80);
+      for (int q = 0; q < 4; q++)
+        others[q] = egress_transfers[q];
+      link_down(p);
+
+      // completions for outstanding tags still complete for a while
+      cycles(30);
+      fabric.enabled[p] = 0;
+      fabric.forget_port(p);
+      accepted_before = accepted_requests[p];
+      cycles(200);
+      if (accepted_requests[p] - accepted_before < 20)
+        model.fail($sformatf("req%0d accepted only %0d requests in 200 cycles while fenced", p,
+                             accepted_requests[p] - accepted_before));
+      apb_read(ADDRESS_STATUS, status);
+      if (status[4 + p] !== 1'b1)
+        model.fail($sformatf("STATUS %h does not show port %0d fenced while its link is down", status, p));
+      traffic_on[p] = 0;
+      begin
+        int start = cycle;
+        while ((request_queue[p].size() > 0 || presenting_request[p] || model.live_count(p, 0) > 0) &&
+               cycle - start < 2000)
+          @(posedge clk);
+        if (model.live_count(p, 0) > 0)
+          model.fail($sformatf("containment of port %0d left %0d requests without an end", p,
+                               model.live_count(p, 0)));
+      end
+      for (int q = 0; q < 4; q++) begin
+        if (q != p && egress_transfers[q] - others[q] < 100)
+          model.fail($sformatf("egr%0d carried only %0d headers while port %0d was fenced", q,
+                               egress_transfers[q] - others[q], p));
+      end
+      cycles(20);
+      link_restore(p);
+      fabric.enabled[p] = 1;
+      traffic(p, 30, 25, 25, 20);
+      cycles(300);
+    end
+    drain(4000, "link down");
+    check_counters("link down");
+  endtask
+
+  task automatic test_timeout();
+    int period = 120;
+    int queueing = 700;
+    ctu_request never[$];
+    ctu_request race[$];
+    ctu_request takers[$];
+    ctu_request partial;
+    ctu_request prompt;
+    ctu_request held[$];
+    int base;
+    int won = 0;
+    fabric.delay_low = 4;
+    fabric.delay_high = 16;
+    set_timeout(period);
+
+    // requests left unanswered
+    for (int p = 0; p < 4; p++) begin
+      never.push_back(send(p, KIND_ORDERED, ANSWER_NEVER));
+      never.push_back(send(p, KIND_ORDERED, ANSWER_NEVER));
+      never.push_back(send(p, KIND_UIO_READ, ANSWER_NEVER));
+      never.push_back(send(p, KIND_UIO_WRITE, ANSWER_NEVER));
+    end
+    partial = send(3, KIND_UIO_READ, ANSWER_HOLD);
+    partial.header[105:96] = 10'd8;
+    partial.carries_data = 1;
+    prompt = send(1, KIND_ORDERED, ANSWER_HOLD);
+    for (int p = 0; p < 4; p++)
+      traffic(p, 50, 0, 50, 0);
+    for (int p = 0; p < 4; p++)
+      request_gap[p] = 70;
+    wait_state(partial, REQUEST_ISSUED, 200, "partial read");
+    fabric.schedule(3, model.make_completion(3, partial.tag, partial, 2, 32, 0), cycle + 2);
+    fabric.forget_request(partial);
+    wait_state(prompt, REQUEST_ISSUED, 200, "answer within the period");
+    fabric.release_held(prompt, prompt.issue_cycle + period + period / 2 - cycle);
+    foreach (never[i])
+      wait_ended(never[i], END_ERROR, 3 * period + queueing + 200, "unanswered request");
+    wait_ended(partial, END_ERROR, 3 * period + queueing, "partial read with a missing completion");
+    wait_ended(prompt, END_COMPLETION, 3 * period, "answer within the period");
+    never.push_back(partial);
+    foreach (never[i]) begin
+      if (never[i].end_cycle - never[i].issue_cycle > 3 * period + queueing)
+        model.fail($sformatf("%s timed out %0d cycles after its issue, above three periods and queueing",
+                             never[i].describe(), never[i].end_cycle - never[i].issue_cycle));
+    end
+    drain(3000, "timeouts");
+    for (int p = 0; p < 4; p++)
+      request_gap[p] = 0;
+
+    // late completions racing queued timeouts, and new owners of the freed tags
+    for (int i = 0; i < 24; i++) begin
+      race.push_back(send(0, KIND_UIO_READ, ANSWER_HOLD));
+      race[i].carries_data = 0;
+    end
+    foreach (race[i])
+      wait_state(race[i], REQUEST_ISSUED, 200, "timeout race");
+    base = model.count_generated;
+    while (model.count_generated == base && cycle < race[0].issue_cycle + 3 * period + queueing)
+      @(posedge clk);
+    fabric.release_all(0, 2);
+    for (int i = 0; i < 24; i++)
+      takers.push_back(send(1, KIND_UIO_READ));
+    foreach (race[i])
+      wait_ended(race[i], END_NONE, 3 * period + queueing, "timeout race");
+    foreach (takers[i])
+      wait_ended(takers[i], END_COMPLETION, 600, "new owner of a timed-out tag");
+    foreach (race[i]) begin
+      if (race[i].end_kind == END_COMPLETION)
+        won++;
+    end
+    $display("timeout race: %0d late completions won, %0d timeouts won", won, 24 - won);
+    drain(2000, "timeout race");
+    #(CONFIG_DELAY + 20.0);
+    apb_expect(ADDRESS_TIMEOUTS, model.count_generated_timeout & 32'hFFFF, "TIMEOUTS");
+    check_counters("timeout");
+
+    // period 0 turns timeouts off
+    set_timeout(0);
+    for (int p = 0; p < 4; p++)
+      held.push_back(send(p, KIND_UIO_READ, ANSWER_HOLD));
+    foreach (held[i])
+      wait_state(held[i], REQUEST_ISSUED, 200, "timeouts off");
+    cycles(3 * period + queueing);
+    fabric.release_all(1, 4);
+    foreach (held[i])
+      wait_ended(held[i], END_COMPLETION, 200, "timeouts off");
+    drain(1000, "timeouts off");
+  endtask
+
+  // the next ordered request of a port goes to this bank
+  task automatic aim_ordered(input int port, input int bank);
+    ctu_request request;
+    while (model.ring[port] % 4 != bank) begin
+      request = send(port, KIND_ORDERED);
+      wait_ended(request, END_COMPLETION, 300, "aiming at a bank");
+    end
+  endtask
+
+  task automatic fence_after_loss(input int port, input ctu_request target, input string what);
+    ctu_request fenced_request;
+    ctu_request fenced_write;
+    egress_mode[port] = 2;
+    fabric.release_held(target, 0);
+
+    // the word is lost and its tag freed, so a second completion is unexpected
+    fabric.schedule(port, model.make_completion(port, target.tag, target, 0, 4, 0), cycle + 3);
+    wait_ended(target, END_LOST, 200, what);
+    cycles(12);
+    model.fence_set(port, PORT_FENCED);
+    fenced_request = send(port, KIND_ORDERED);
+    fenced_write = send(port, KIND_POSTED);
+    wait_fenced(port, 60, what);
+    wait_state(fenced_write, REQUEST_PENDING, 200, what);
+    model.fence_set(port, PORT_UNSURE);
+    egress_mode[port] = 0;
+    wait_unfenced(port, what);
+    expected_uncorrectable++;
+  endtask
+
+  task automatic test_ecc();
+    ctu_request request;
+    ctu_request target;
+    ctu_request write;
+    ctu_request side;
+    int uio_hits = 0;
+    fabric.delay_low = 3;
+    fabric.delay_high = 8;
+    fabric.error_percent = 0;
+    fabric.split_percent = 0;
+
+    // single-bit errors, one in each bank
+    for (int b = 0; b < 4; b++) begin
+      aim_ordered(0, b);
+      arm_injection(1, b);
+      request = send(0, KIND_ORDERED);
+      wait_ended(request, END_COMPLETION, 300, "single-bit error");
+      if (request.tag[9:8] != 2'(b))
+        model.fail($sformatf("%s went to bank %0d, not %0d", request.describe(), request.tag[9:8], b));
+      expected_corrected++;
+    end
+
+    // a corrected word builds a generated completion
+    aim_ordered(1, 2);
+    arm_injection(1, 2);
+    request = send(1, KIND_ORDERED, ANSWER_NEVER);
+    wait_state(request, REQUEST_ISSUED, 200, "corrected word in an error completion");
+    set_ctrl(4'b1101);
+    wait_ended(request, END_ERROR, 300, "corrected word in an error completion");
+    expected_corrected++;
+    set_ctrl(4'b1111);
+    check_counters("single-bit errors");
+
+    // double-bit errors, one in each bank, on a UIO write where the allocator allows
+    for (int b = 0; b < 4; b++) begin
+      int port = b;
+      target = null;
+      arm_injection(2, b);
+      for (int attempt = 0; attempt < 8 && target == null; attempt++) begin
+        write = send((b + attempt) % 4, KIND_UIO_WRITE, ANSWER_HOLD);
+        wait_state(write, REQUEST_ISSUED, 200, "double-bit error");
+        if (write.tag[9:8] == 2'(b)) begin
+          target = write;
+          port = write.port;
+          uio_hits++;
+        end else begin
+          fabric.release_held(write, 1);
+          wait_ended(write, END_COMPLETION, 200, "double-bit error");
+        end
+      end
+      if (target == null) begin
+        $display("double-bit error at bank %0d: no UIO write went there, an ordered request takes it", b);
+        aim_ordered(port, b);
+        target = send(port, KIND_ORDERED, ANSWER_HOLD);
+        target.carries_data = 0;
+        wait_state(target, REQUEST_ISSUED, 200, "double-bit error");
+      end
+      target.lost_target = 1;
+      side = send(port, KIND_UIO_READ, ANSWER_NEVER);
+      wait_state(side, REQUEST_ISSUED, 200, "double-bit error");
+      for (int i = 0; i < 8; i++)
+        void'(send(port, KIND_POSTED));
+      cycles(60);
+      fence_after_loss(port, target, $sformatf("double-bit error at bank %0d", b));
+      if (side.state != REQUEST_ENDED)
+        model.fail($sformatf("%s outstanding when port %0d was fenced did not end", side.describe(), port));
+
+      // posted writes flow again, and wait only for new UIO writes
+      for (int i = 0; i < 6; i++)
+        void'(send(port, KIND_POSTED));
+      void'(send(port, KIND_UIO_WRITE));
+      for (int i = 0; i < 6; i++)
+        void'(send(port, KIND_POSTED));
+      drain(2000, "after a double-bit error");
+    end
+    if (uio_hits == 0)
+      model.fail("no double-bit error reached a UIO write, so the lost write case was not run");
+    $display("double-bit errors on UIO writes: %0d of 4 banks", uio_hits);
+    check_counters("double-bit errors");
+  endtask
+
+  task automatic test_unexpected();
+    ctu_request request;
+    ctu_request other;
+    ctu_request stale;
+    logic [13:0] tag;
+    logic [31:0] data;
+    bit error;
+    fabric.delay_low = 3;
+    fabric.delay_high = 10;
+
+    // a UIO tag: nonzero top field, wrong port, idle neighbour
+    request = send(0, KIND_UIO_READ, ANSWER_HOLD);
+    request.carries_data = 0;
+    wait_state(request, REQUEST_ISSUED, 200, "unexpected completions");
+    tag = request.tag;
+    void'(inject(0, tag | 14'h0800));
+    void'(inject(0, tag | 14'h3800));
+    void'(inject(1, tag));
+    void'(inject(2, tag));
+    void'(inject(0, {tag[13:8], tag[7:0] + 8'd1}));
+    void'(inject(3, ordered_tag(3, 77)));
+    cycles(40);
+    other = send(2, KIND_UIO_READ);
+    wait_ended(other, END_COMPLETION, 200, "unexpected completions");
+    fabric.release_held(request, 0);
+    wait_ended(request, END_COMPLETION, 200, "completion after unexpected ones");
+    other = send(3, KIND_UIO_READ);
+    other.expect_lowest = 1;
+    wait_ended(other, END_COMPLETION, 200, "next owner of the tag");
+
+    // an ordered tag on the wrong port
+    request = send(1, KIND_ORDERED, ANSWER_HOLD);
+    wait_state(request, REQUEST_ISSUED, 200, "unexpected completions");
+    void'(inject(2, request.tag));
+    void'(inject(1, request.tag | 14'h1000));
+    cycles(40);
+    fabric.release_held(request, 0);
+    wait_ended(request, END_COMPLETION, 200, "completion after unexpected ones");
+
+    // a stale completion after a fence
+    stale = send(2, KIND_UIO_READ, ANSWER_HOLD);
+    wait_state(stale, REQUEST_ISSUED, 200, "stale completion");
+    tag = stale.tag;
+    link_down(2);
+    wait_ended(stale, END_ERROR, 500, "stale completion");
+    fabric.forget_port(2);
+    void'(inject(2, tag));
+    cycles(40);
+    other = send(3, KIND_UIO_READ);
+    other.expect_lowest = 1;
+    wait_ended(other, END_COMPLETION, 200, "next owner after a stale completion");
+    link_restore(2);
+    other = send(2, KIND_UIO_READ);
+    wait_ended(other, END_COMPLETION, 200, "port after the fence");
+    drain(1000, "unexpected completions");
+
+    // a flood on an idle unit
+    for (int i = 0; i < 60; i++) begin
+      logic [13:0] random_tag = 14'(random.next());
+      if (random.chance(50))
+        random_tag[13:11] = 3'(random.range(1, 7));
+      void'(inject(random.range(0, 3), random_tag));
+    end
+    cycles(150);
+    for (int p = 0; p < 4; p++)
+      traffic(p, 30, 25, 25, 20);
+    cycles(400);
+    drain(2000, "unexpected flood");
+    model.settle_completions();
+    check_counters("unexpected");
+
+    // register map
+    apb_access(0, 12'h020, 32'd0, data, error);
+    if (!error || data !== 32'd0)
+      model.fail($sformatf("read of unlisted address 020: pslverr %0d, data %h", error, data));
+    apb_access(1, 12'h100, 32'h0, data, error);
+    if (!error)
+      model.fail("write to unlisted address 100 completed without pslverr");
+    apb_access(1, 12'hFFC, 32'h0, data, error);
+    if (!error)
+      model.fail("write to unlisted address FFC completed without pslverr");
+    apb_access(1, ADDRESS_STATUS, 32'hFFFF_FFFF, data, error);
+    if (error)
+      model.fail("write to STATUS answered with pslverr");
+    apb_access(1, ADDRESS_UNEXPECTED, 32'h0, data, error);
+    if (error)
+      model.fail("write to UNEXPECTED answered with pslverr");
+    apb_expect(ADDRESS_CTRL, 32'h0000000F, "CTRL after writes elsewhere");
+    apb_expect(ADDRESS_ECC_INJECT, 32'd0, "ECC_INJECT reads zero");
+    #(CONFIG_DELAY);
+    apb_expect(ADDRESS_UNEXPECTED, model.count_dropped_completions & 32'hFFFF, "UNEXPECTED after a write to it");
+  endtask
+
+  task automatic window_sequence(input int port);
+    ctu_request first;
+    ctu_request writes[$];
+    ctu_request late[$];
+    first = send(port, KIND_UIO_WRITE, ANSWER_HOLD);
+    for (int i = 0; i < 64; i++)
+      void'(send(port, KIND_POSTED));
+    for (int i = 1; i <= 255; i++)
+      writes.push_back(send(port, KIND_UIO_WRITE));
+    for (int i = 0; i < 4; i++)
+      late.push_back(send(port, KIND_UIO_WRITE));
+    void'(send(port, KIND_POSTED));
+    void'(send(port, KIND_ORDERED));
+    foreach (writes[i])
+      wait_ended(writes[i], END_COMPLETION, 3000, "UIO writes W1 to W255");
+    cycles(100);
+    if (late[0].state != REQUEST_NEW)
+      model.fail("a 256th UIO write was accepted while 255 followed the oldest queued posted write");
+    fabric.release_held(first, 0);
+    foreach (late[i])
+      wait_ended(late[i], END_COMPLETION, 1000, "UIO writes after the window");
+    drain(3000, "UIO write window");
+  endtask
+
+  task automatic test_window();
+    ctu_request held[$];
+    ctu_request extra;
+    model.window_check = 1;
+    fabric.delay_low = 2;
+    fabric.delay_high = 6;
+    fabric.split_percent = 0;
+    window_sequence(0);
+
+    // 256 outstanding UIO writes stop the next one
+    for (int i = 0; i < 256; i++)
+      held.push_back(send(1, KIND_UIO_WRITE, ANSWER_HOLD));
+    extra = send(1, KIND_UIO_WRITE);
+    foreach (held[i])
+      wait_state(held[i], REQUEST_ISSUED, 2000, "256 outstanding UIO writes");
+    cycles(100);
+    if (extra.state != REQUEST_NEW)
+      model.fail("a UIO write was accepted while 256 of its port were outstanding");
+    fabric.release_held(held[0], 0);
+    wait_state(extra, REQUEST_PENDING, 300, "UIO write after one of 256 completed");
+    fabric.release_all(1, 20);
+    drain(3000, "256 outstanding UIO writes");
+
+    // again on port 0, so that the 9-bit counts wrap
+    window_sequence(0);
+    fabric.split_percent = 20;
+    for (int p = 0; p < 4; p++)
+      traffic(p, 30, 10, 20, 40);
+    cycles(1000);
+    drain(3000, "UIO write traffic");
+  endtask
+
+  task automatic test_backpressure();
+    int earlier [4];
+    fabric.delay_low = 4;
+    fabric.delay_high = 24;
+    for (int p = 0; p < 4; p++) begin
+      traffic(p, 30, 25, 25, 20);
+      egress_mode[p] = 1;
+      egress_percent[p] = 35 + 15 * p;
+    end
+    cycles(1500);
+
+    // egress ready held low on port 1 only
+    egress_mode[1] = 2;
+    cycles(2);
+    for (int p = 0; p < 4; p++)
+      earlier[p] = egress_transfers[p];
+    cycles(600);
+    if (egress_transfers[1] != earlier[1])
+      model.fail("egr1 transferred with its ready low");
+    for (int p = 0; p < 4; p++) begin
+      if (p != 1 && egress_transfers[p] - earlier[p] < 100)
+        model.fail($sformatf("egr%0d carried only %0d headers while egr1 was stopped", p,
+                             egress_transfers[p] - earlier[p]));
+    end
+    egress_mode[1] = 1;
+    cycles(800);
+    drain(5000, "backpressure");
+    check_counters("backpressure");
+  endtask
+
+  task automatic test_reset_core();
+    realtime released;
+    ctu_request never;
+    ctu_request first [4];
+    logic [31:0] status;
+    fabric.delay_low = 4;
+    fabric.delay_high = 16;
+    for (int p = 0; p < 4; p++)
+      traffic(p, 30, 25, 25, 20);
+    set_timeout(100);
+    set_ctrl(4'b1011);
+    cycles(300);
+
+    // rst_n alone at its minimum length, mid-traffic
+    off_edge(0.43);
+    core_reset_assert();
+    #(20.0 * PCLK_PERIOD);
+    apb_expect(ADDRESS_STATUS, 32'd0, "STATUS while the core is in reset");
+    apb_expect(ADDRESS_UNEXPECTED, 32'd0, "UNEXPECTED while the core is in reset");
+    while ($realtime - core_reset_at < RESET_LENGTH)
+      #0.1;
+    traffic_stop();
+    for (int p = 0; p < 4; p++)
+      first[p] = send(p, KIND_ORDERED);
+    void'(send(2, KIND_POSTED));
+    void'(send(0, KIND_POSTED));
+    // stale completions on tags that new requests take only much later
+    void'(inject(0, ordered_tag(0, 200)));
+    void'(inject(1, {4'b0001, 2'd1, 8'd250}));
+    void'(inject(3, ordered_tag(3, 131)));
+    fences_from_configuration();
+    rst_n = 1'b1;
+    released = $realtime;
+    wait_readys(released, "core reset");
+    foreach (first[i])
+      wait_ended(first[i], END_NONE, 300, "request in the first cycle after the core reset");
+    if (first[2].end_kind != END_ERROR)
+      model.fail("port 2, disabled before the core reset, did not stay fenced after it");
+    for (int p = 0; p < 4; p++) begin
+      if (p != 2 && first[p].state == REQUEST_ENDED && first[p].end_kind != END_COMPLETION)
+        model.fail($sformatf("%s after the core reset ended by %s", first[p].describe(), first[p].end_kind.name()));
+    end
+
+    // programmed values survive and apply
+    apb_expect(ADDRESS_CTRL, 32'h0000000B, "CTRL after the core reset");
+    apb_expect(ADDRESS_TIMEOUT, 32'd100, "TIMEOUT after the core reset");
+    never = send(1, KIND_UIO_READ, ANSWER_NEVER);
+    wait_ended(never, END_ERROR, 300 + 700, "timeout programmed before the core reset");
+    if (never.state == REQUEST_ENDED && never.end_cycle - never.issue_cycle > 300 + 700)
+      model.fail("timeout after the core reset came too late");
+    apb_read(ADDRESS_STATUS, status);
+    if (status[0] !== 1'b1 || status[6] !== 1'b1)
+      model.fail($sformatf("STATUS %h after the core reset: configured and port 2 fenced expected", status));
+    set_ctrl(4'b1111);
+    for (int p = 0; p < 4; p++)
+      traffic(p, 30, 25, 25, 20);
+    cycles(500);
+    drain(3000, "after the core reset");
+    check_counters("core reset");
+  endtask
+
+  task automatic test_reset_apb();
+    realtime released;
+    ctu_request held;
+    logic [31:0] data;
+    bit error;
+    fabric.delay_low = 4;
+    fabric.delay_high = 16;
+    for (int p = 0; p < 4; p++)
+      traffic(p, 30, 25, 25, 20);
+    set_timeout(100);
+    set_ctrl(4'b1011);
+    void'(inject(1, 14'h2801));
+    void'(inject(3, 14'h1C05));
+    cycles(300);
+
+    // presetn alone at its minimum length, mid-traffic
+    off_edge(0.57);
+    presetn = 1'b0;
+    apb_reset_at = $realtime;
+    model.fence_set(2, PORT_UNSURE);
+    #(RESET_LENGTH);
+    presetn = 1'b1;
+    released = $realtime;
+    ctrl_value = 4'hF;
+    timeout_value = 0;
+
+    // an access in the first pclk cycle after the release
+    apb_access(0, ADDRESS_CTRL, 32'd0, data, error);
+    if (error || data !== 32'h0000000F)
+      model.fail($sformatf("first APB read after presetn: CTRL %h, pslverr %0d", data, error));
+    apb_expect(ADDRESS_TIMEOUT, 32'd0, "TIMEOUT after presetn");
+    wait_readys(released, "APB reset");
+    config_settle();
+    model.timeout_period = 0;
+    wait_unfenced(2, "port 2 enabled by the reset value of CTRL");
+
+    // counters of the core survive, and the reset value of TIMEOUT applies
+    held = send(0, KIND_UIO_READ, ANSWER_HOLD);
+    wait_state(held, REQUEST_ISSUED, 200, "timeouts off after presetn");
+    cycles(3 * 100 + 700);
+    fabric.release_held(held, 1);
+    wait_ended(held, END_COMPLETION, 200, "timeouts off after presetn");
+    cycles(300);
+    drain(3000, "after the APB reset");
+    check_counters("APB reset");
+  endtask
+
+  task automatic test_reset_both();
+    realtime released;
+    fabric.delay_low = 4;
+    fabric.delay_high = 30;
+    for (int p = 0; p < 4; p++)
+      traffic(p, random.range(10, 40), random.range(10, 40), random.range(10, 40), random.range(10, 40));
+    set_timeout(random.range(200, 4000));
+    set_ctrl(4'(random.range(0, 15)) | 4'b0001);
+    arm_injection(1, random.range(0, 3));
+    cycles(random.range(200, 600));
+    off_edge(0.55);
+    link_up[3] = 1'b0;
+    model.fence_begin(3, PORT_UNSURE);
+    cycles(random.range(10, 200));
+
+    // both resets together at their minimum length
+    off_edge(0.71);
+    presetn = 1'b0;
+    apb_reset_at = $realtime;
+    core_reset_assert();
+    #(RESET_LENGTH);
+    traffic_stop();
+    ctrl_value = 4'hF;
+    timeout_value = 0;
+    model.timeout_period = 0;
+    fences_from_configuration();
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    released = $realtime;
+    for (int p = 0; p < 3; p++)
+      traffic(p, 30, 25, 25, 20);
+    wait_readys(released, "both resets");
+    apb_expect(ADDRESS_CTRL, 32'h0000000F, "CTRL after both resets");
+    apb_expect(ADDRESS_TIMEOUT, 32'd0, "TIMEOUT after both resets");
+    apb_expect(ADDRESS_ECC_INJECT, 32'd0, "ECC_INJECT after both resets");
+    apb_expect(ADDRESS_UNEXPECTED, 32'd0, "UNEXPECTED after both resets");
+    apb_expect(ADDRESS_ECC_CORRECTED, 32'd0, "ECC_CORRECTED after both resets");
+    apb_expect(ADDRESS_ECC_UNCORRECTABLE, 32'd0, "ECC_UNCORRECTABLE after both resets");
+    apb_expect(ADDRESS_TIMEOUTS, 32'd0, "TIMEOUTS after both resets");
+    cycles(300);
+    off_edge(0.2);
+    link_up[3] = 1'b1;
+    model.fence_set(3, PORT_UNSURE);
+    wait_unfenced(3, "link up after both resets");
+    traffic(3, 30, 25, 25, 20);
+    cycles(800);
+    drain(3000, "after both resets");
+    check_counters("after both resets");
+  endtask
+
+  task automatic crossing_check(input string what);
+    ctu_request probe [4];
+    probe[0] = send(0, KIND_ORDERED);
+    probe[3] = send(3, KIND_ORDERED);
+    probe[1] = send(3, KIND_POSTED);
+    wait_ended(probe[0], END_COMPLETION, 300, what);
+    wait_ended(probe[3], ctrl_value[3] ? END_COMPLETION : END_ERROR, 300, what);
+  endtask
+
+  task automatic test_reset_crossing();
+    realtime released;
+    realtime written;
+    realtime offset;
+    int positions;
+    fabric.delay_low = 2;
+    fabric.delay_high = 6;
+    fabric.split_percent = 0;
+
+    // rst_n swept over a transfer of CTRL, every clk cycle of its first five pclk periods
+    positions = int'($ceil(5.0 * PCLK_PERIOD / clk_period));
+    for (int i = 0; i < positions; i++) begin
+      logic [3:0] value = (i % 2 == 0) ? 4'b0111 : 4'b1111;
+      for (int p = 0; p < 3; p++)
+        traffic(p, 40, 20, 30, 10);
+      cycles(10);
+      apb_write(ADDRESS_CTRL, {28'd0, value});
+      written = $realtime;
+      if (!value[3])
+        model.fence_begin(3, PORT_UNSURE);
+      ctrl_value = value;
+      offset = clk_period * (real'(i) + 0.37);
+      while ($realtime - written < offset)
+        #(clk_period / 8.0);
+      core_reset_assert();
+      traffic_stop();
+      void'(send(1, KIND_UIO_READ));
+      void'(send(2, KIND_POSTED));
+      #(RESET_LENGTH);
+      fences_from_configuration();
+      rst_n = 1'b1;
+      released = $realtime;
+      wait_readys(released, $sformatf("core reset %0.2f ns into a CTRL transfer", offset));
+      crossing_check($sformatf("core reset %0.2f ns into a CTRL transfer", offset));
+      if (model.errors > 0)
+        break;
+    end
+
+    // a timeout value sent again after a core reset that cut its transfer
+    set_ctrl(4'b1111);
+    apb_write(ADDRESS_TIMEOUT, 50);
+    written = $realtime;
+    timeout_value = 50;
+    off_edge(0.55);
+    while ($realtime - written < 3.0 * PCLK_PERIOD)
+      #(clk_period / 8.0);
+    core_reset_assert();
+    model.timeout_period = 50;
+    #(RESET_LENGTH);
+    fences_from_configuration();
+    rst_n = 1'b1;
+    released = $realtime;
+    wait_readys(released, "core reset in a TIMEOUT transfer");
+    begin
+      ctu_request never = send(0, KIND_UIO_READ, ANSWER_NEVER);
+      wait_ended(never, END_ERROR, 150 + 700, "timeout sent again after the core reset");
+    end
+    set_timeout(0);
+
+    // presetn swept over a transfer of CTRL, a pclk cycle at a time at a moving phase
+    for (int i = 0; i < 8; i++) begin
+      for (int p = 0; p < 4; p++)
+        traffic(p, 40, 20, 30, 10);
+      cycles(10);
+      apb_write(ADDRESS_CTRL, 32'h7);
+      written = $realtime;
+      model.fence_begin(3, PORT_UNSURE);
+      offset = PCLK_PERIOD * real'(i) + clk_period * (real'(i) + 0.37);
+      while ($realtime - written < offset)
+        #(clk_period / 8.0);
+      presetn = 1'b0;
+      apb_reset_at = $realtime;
+      #(RESET_LENGTH);
+      presetn = 1'b1;
+      released = $realtime;
+      ctrl_value = 4'hF;
+      traffic_stop();
+      wait_readys(released, $sformatf("APB reset %0.2f ns into a CTRL transfer", offset));
+      apb_expect(ADDRESS_CTRL, 32'h0000000F, "CTRL after an APB reset in a transfer");
+      wait_unfenced(3, $sformatf("APB reset %0.2f ns into a CTRL transfer", offset));
+      crossing_check($sformatf("APB reset %0.2f ns into a CTRL transfer", offset));
+      if (model.errors > 0)
+        break;
+    end
+    check_counters("reset crossing");
+  endtask
+
+  // watchdog
+
+  initial begin
+    realtime limit = 400000.0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    case (test)
+      "reset_crossing": limit = 300000.0;
+      "workload", "ordering", "linkdown": limit = 60000.0;
+      default: limit = 60000.0;
+    endcase
+    #(limit);
+    $display("BENCH FAIL: watchdog: test %s still running at %0.1f ns", test, $realtime);
+    model.summary();
+    $finish;
+  end
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("trace_from=%d", trace_from))
+      void'($value$plusargs("trace_to=%d", trace_to));
+    model = new(seed);
+    fabric = new(model, seed + 17);
+    random = new(seed + 5);
+    ctrl_value = 4'hF;
+    link_up = 4'hF;
+    scan_en = 1'b0;
+    scan_in = 24'd0;
+    drive_req_valid = 4'd0;
+    drive_cpl_valid = 4'd0;
+    drive_egr_ready = 4'hF;
+    drive_psel = 1'b0;
+    drive_penable = 1'b0;
+    drive_pwrite = 1'b0;
+    drive_paddr = 12'd0;
+    drive_pwdata = 32'd0;
+    for (int p = 0; p < 4; p++) begin
+      drive_req_hdr[p] = '0;
+      drive_cpl_hdr[p] = '0;
+    end
+    $display("test %s, seed %0d", test, seed);
+    power_on_reset();
+    apb_expect(ADDRESS_CTRL, 32'h0000000F, "CTRL reset value");
+    apb_expect(ADDRESS_TIMEOUT, 32'd0, "TIMEOUT reset value");
+
+    case (test)
+      "workload": test_workload();
+      "ordering": test_ordering();
+      "linkdown": test_linkdown();
+      "timeout": test_timeout();
+      "ecc": test_ecc();
+      "unexpected": test_unexpected();
+      "window": test_window();
+      "backpressure": test_backpressure();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      "reset_crossing": test_reset_crossing();
+      default: model.fail($sformatf("unknown test %s", test));
+    endcase
+
+    drain(3000, "end of test");
+    model.final_check();
+    model.summary();
+    $display("cycles %0d", cycle);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", model.errors);
+    $finish;
+  end
+
+endmodule
