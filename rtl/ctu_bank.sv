@@ -42,6 +42,7 @@ module ctu_bank #(
   localparam int INDEX = $clog2(TAGS);
   localparam int COUNT = $clog2(TAGS + 1);
   localparam int CLASS_BIT = INDEX + 2;
+  localparam int GROUPS = TAGS / 16;
 
   localparam logic [2:0] OP_PASS = 3'd0;
   localparam logic [2:0] OP_ALLOC_NP = 3'd1;
@@ -68,12 +69,22 @@ module ctu_bank #(
     bank_rst_n <= rst_n;
   end
 
-  // stage 3 input register
+  // stage 3 input register, with the operation decoded and its tag selected on the way in
   logic in_valid;
-  logic [2:0] in_op;
+  logic in_pass;
+  logic in_alloc_np;
+  logic in_alloc_uio;
+  logic in_lookup;
+  logic in_error;
+  logic in_timeout;
+  logic in_sweep;
+  logic in_check;
+  logic [3:0] in_sweep_select;
   logic [1:0] in_port;
+  logic [3:0] in_port_select;
   logic in_class;
   logic [INDEX-1:0] in_index;
+  logic in_range;
   logic [7:0] in_seq;
   logic [143:0] in_hdr;
   logic in_tick;
@@ -83,16 +94,36 @@ module ctu_bank #(
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
       in_valid <= 1'b0;
+      in_pass <= 1'b0;
+      in_alloc_np <= 1'b0;
+      in_alloc_uio <= 1'b0;
+      in_lookup <= 1'b0;
+      in_error <= 1'b0;
+      in_timeout <= 1'b0;
+      in_sweep <= 1'b0;
+      in_check <= 1'b0;
+      in_sweep_select <= 4'd0;
     end else begin
       in_valid <= xin_valid;
+      in_pass <= xin_valid && xin_op == OP_PASS;
+      in_alloc_np <= xin_valid && xin_op == OP_ALLOC_NP;
+      in_alloc_uio <= xin_valid && xin_op == OP_ALLOC_UIO;
+      in_lookup <= xin_valid && xin_op == OP_LOOKUP;
+      in_error <= xin_valid && xin_op == OP_ERROR;
+      in_timeout <= xin_valid && xin_op == OP_TIMEOUT;
+      in_sweep <= xin_valid && xin_op == OP_SWEEP;
+      in_check <= xin_valid && (xin_op == OP_LOOKUP || xin_op == OP_ERROR || xin_op == OP_TIMEOUT);
+      in_sweep_select <= xin_valid && xin_op == OP_SWEEP ? 4'b0001 << xin_port : 4'd0;
     end
   end
 
+  // a completion names its tag in the header, the other operations on the pins
   always_ff @(posedge clk) begin
-    in_op <= xin_op;
     in_port <= xin_port;
-    in_class <= xin_class;
-    in_index <= xin_index;
+    in_port_select <= 4'b0001 << xin_port;
+    in_class <= xin_op == OP_LOOKUP ? xin_hdr[32 + CLASS_BIT] : xin_class;
+    in_index <= xin_op == OP_LOOKUP ? xin_hdr[32 +: INDEX] : xin_index;
+    in_range <= xin_op != OP_LOOKUP || xin_hdr[45:33 + CLASS_BIT] == '0;
     in_seq <= xin_seq;
     in_hdr <= xin_hdr;
     in_tick <= cfg_tick;
@@ -100,38 +131,12 @@ module ctu_bank #(
     in_bank <= cfg_bank;
   end
 
-  // operation decode
-  logic is_pass;
-  logic is_alloc_np;
-  logic is_alloc_uio;
-  logic is_lookup;
-  logic is_timeout;
-  logic is_sweep;
-  logic is_check;
-  logic is_error_or_timeout;
-
-  assign is_pass = in_valid && in_op == OP_PASS;
-  assign is_alloc_np = in_valid && in_op == OP_ALLOC_NP;
-  assign is_alloc_uio = in_valid && in_op == OP_ALLOC_UIO;
-  assign is_lookup = in_valid && in_op == OP_LOOKUP;
-  assign is_timeout = in_valid && in_op == OP_TIMEOUT;
-  assign is_sweep = in_valid && in_op == OP_SWEEP;
-  assign is_error_or_timeout = in_valid && (in_op == OP_ERROR || in_op == OP_TIMEOUT);
-  assign is_check = is_lookup || is_error_or_timeout;
-
   // tag named by the operation
-  logic target_class;
-  logic [INDEX-1:0] target_index;
-  logic tag_in_range;
   logic [TAGS-1:0] target_select;
-
-  assign target_class = in_op == OP_LOOKUP ? in_hdr[32 + CLASS_BIT] : in_class;
-  assign target_index = in_op == OP_LOOKUP ? in_hdr[32 +: INDEX] : in_index;
-  assign tag_in_range = in_op != OP_LOOKUP || in_hdr[45:33 + CLASS_BIT] == '0;
 
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
-      target_select[i] = target_index == INDEX'(i);
+      target_select[i] = in_index == INDEX'(i);
     end
   end
 
@@ -144,7 +149,7 @@ module ctu_bank #(
   assign byte_total = {in_hdr[75:64] == 12'd0, in_hdr[75:64]};
   assign byte_limit = {in_hdr[105:96] == 10'd0, in_hdr[105:96], 2'b00};
   assign last = in_hdr[79:77] != 3'd0 || byte_total <= byte_limit;
-  assign free_condition = in_op != OP_LOOKUP || last;
+  assign free_condition = !in_lookup || last;
 
   // tag state
   logic [TAGS-1:0] np_valid;
@@ -197,8 +202,9 @@ module ctu_bank #(
     end
   end
 
-  // outstanding UIO tags by port
+  // outstanding UIO tags by port, also by group of 16
   logic [3:0][TAGS-1:0] uio_holds;
+  logic [3:0][GROUPS-1:0] uio_group_holds;
   logic [3:0] uio_busy;
 
   always_comb begin
@@ -206,7 +212,10 @@ module ctu_bank #(
       for (int i = 0; i < TAGS; i++) begin
         uio_holds[p][i] = uio_valid[i] && uio_port[i] == 2'(p);
       end
-      uio_busy[p] = |uio_holds[p];
+      for (int g = 0; g < GROUPS; g++) begin
+        uio_group_holds[p][g] = |uio_holds[p][g*16 +: 16];
+      end
+      uio_busy[p] = |uio_group_holds[p];
     end
   end
 
@@ -215,67 +224,80 @@ module ctu_bank #(
   end
 
   // outstanding for the operation's port
-  logic [3:0] port_select;
   logic [TAGS-1:0] np_owned;
   logic [TAGS-1:0] uio_owned;
   logic [TAGS-1:0] np_eligible;
   logic [TAGS-1:0] uio_eligible;
 
-  assign port_select = 4'b0001 << in_port;
-
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
-      np_owned[i] = np_valid[i] && port_select[i >> (INDEX - 2)];
+      np_owned[i] = np_valid[i] && in_port_select[i >> (INDEX - 2)];
       uio_owned[i] = 1'b0;
       for (int p = 0; p < 4; p++) begin
-        uio_owned[i] = uio_owned[i] | (uio_holds[p][i] & port_select[p]);
+        uio_owned[i] = uio_owned[i] | (uio_holds[p][i] & in_port_select[p]);
       end
     end
   end
 
-  assign np_eligible = np_owned & (np_expired | {TAGS{in_op != OP_TIMEOUT}});
-  assign uio_eligible = uio_owned & (uio_expired | {TAGS{in_op != OP_TIMEOUT}});
+  assign np_eligible = np_owned & (np_expired | {TAGS{!in_timeout}});
+  assign uio_eligible = uio_owned & (uio_expired | {TAGS{!in_timeout}});
 
-  logic target_hit;
-  logic target_act;
-  logic free_target;
+  // the hit is reduced to one bit a group here and finished in stage 4
+  logic [GROUPS-1:0] np_hits;
+  logic [GROUPS-1:0] uio_hits;
 
-  assign target_hit = tag_in_range && (target_class ? |(uio_eligible & target_select) : |(np_eligible & target_select));
-  assign target_act = is_check && target_hit;
-  assign free_target = target_act && free_condition;
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      np_hits[g] = |(np_eligible[g*16 +: 16] & target_select[g*16 +: 16]);
+      uio_hits[g] = |(uio_eligible[g*16 +: 16] & target_select[g*16 +: 16]);
+    end
+  end
 
-  // free-list pick for ALLOC_UIO, lowest outstanding tag of the port for SWEEP
+  // lowest free tag for ALLOC_UIO, lowest outstanding tag of the port for SWEEP
   logic [TAGS-1:0] pick_request;
+  logic [GROUPS-1:0] pick_group_request;
   logic pick_found;
   logic [TAGS-1:0] pick_first;
   logic [INDEX-1:0] pick_index;
   logic alloc_uio_act;
   logic sweep_act;
 
-  assign pick_request = in_op == OP_ALLOC_UIO ? ~uio_valid : uio_owned;
+  always_comb begin
+    for (int i = 0; i < TAGS; i++) begin
+      pick_request[i] = in_alloc_uio && !uio_valid[i];
+      for (int p = 0; p < 4; p++) begin
+        pick_request[i] = pick_request[i] | (uio_holds[p][i] & in_sweep_select[p]);
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      pick_group_request[g] = in_alloc_uio && !(&uio_valid[g*16 +: 16]);
+      for (int p = 0; p < 4; p++) begin
+        pick_group_request[g] = pick_group_request[g] | (uio_group_holds[p][g] & in_sweep_select[p]);
+      end
+    end
+  end
 
   ctu_bank_first #(
     .WIDTH(TAGS)
   ) u_pick (
     .request(pick_request),
+    .group_request(pick_group_request),
     .found(pick_found),
     .first(pick_first),
     .index(pick_index)
   );
 
-  assign alloc_uio_act = is_alloc_uio && pick_found;
-  assign sweep_act = is_sweep && pick_found;
+  assign alloc_uio_act = in_alloc_uio && pick_found;
+  assign sweep_act = in_sweep && pick_found;
 
   // tag that the operation acts on
   logic uio_pick;
   logic op_class;
   logic [INDEX-1:0] op_index;
-  logic freed;
 
-  assign uio_pick = in_op == OP_ALLOC_UIO || in_op == OP_SWEEP;
-  assign op_class = uio_pick || (in_op != OP_ALLOC_NP && target_class);
-  assign op_index = uio_pick ? pick_index : target_index;
-  assign freed = free_target || sweep_act;
+  assign uio_pick = in_alloc_uio || in_sweep;
+  assign op_class = uio_pick || (!in_alloc_np && in_class);
+  assign op_index = uio_pick ? pick_index : in_index;
 
   // late free after an uncorrectable error on a completion that was not the last
   logic late_free;
@@ -288,11 +310,11 @@ module ctu_bank #(
   // state updates
   logic free_check;
 
-  assign free_check = is_check && tag_in_range && free_condition;
-  assign np_allocate = {TAGS{is_alloc_np}} & target_select;
-  assign uio_allocate = {TAGS{is_alloc_uio}} & pick_first;
-  assign np_free = ({TAGS{free_check && !target_class}} & target_select & np_eligible) | ({TAGS{late_np}} & late_select);
-  assign uio_free = ({TAGS{free_check && target_class}} & target_select & uio_eligible) | ({TAGS{is_sweep}} & pick_first) | ({TAGS{late_uio}} & late_select);
+  assign free_check = in_check && in_range && free_condition;
+  assign np_allocate = {TAGS{in_alloc_np}} & target_select;
+  assign uio_allocate = {TAGS{in_alloc_uio}} & pick_first;
+  assign np_free = ({TAGS{free_check && !in_class}} & target_select & np_eligible) | ({TAGS{late_np}} & late_select);
+  assign uio_free = ({TAGS{free_check && in_class}} & target_select & uio_eligible) | ({TAGS{in_sweep}} & pick_first) | ({TAGS{late_uio}} & late_select);
 
   // state word and error injection
   logic [56:0] state;
@@ -301,7 +323,7 @@ module ctu_bank #(
   logic [63:0] write_word;
 
   assign state = {
-    in_op == OP_ALLOC_UIO && in_hdr[130:128] == CLASS_UIO_WRITE,
+    in_alloc_uio && in_hdr[130:128] == CLASS_UIO_WRITE,
     in_seq,
     in_hdr[118:116],
     in_hdr[110:108],
@@ -321,7 +343,7 @@ module ctu_bank #(
       inject_armed <= 2'd0;
     end else if (in_inject != 2'd0) begin
       inject_armed <= in_inject;
-    end else if (is_alloc_np || alloc_uio_act) begin
+    end else if (in_alloc_np || alloc_uio_act) begin
       inject_armed <= 2'd0;
     end
   end
@@ -334,16 +356,16 @@ module ctu_bank #(
 
   ctu_tag_ram u_np_ram (
     .clk(clk),
-    .enable(is_alloc_np || (is_check && !target_class)),
-    .write(is_alloc_np),
-    .address(8'(target_index)),
+    .enable(in_alloc_np || (in_check && !in_class)),
+    .write(in_alloc_np),
+    .address(8'(in_index)),
     .write_data(write_word),
     .read_data(np_read)
   );
 
   ctu_tag_ram u_uio_ram (
     .clk(clk),
-    .enable(is_alloc_uio || is_sweep || (is_check && target_class)),
+    .enable(in_alloc_uio || in_sweep || (in_check && in_class)),
     .write(alloc_uio_act),
     .address(8'(op_index)),
     .write_data(write_word),
@@ -354,12 +376,14 @@ module ctu_bank #(
   logic ram_slot;
   logic ram_pass;
   logic ram_allocated;
-  logic ram_restore;
-  logic ram_generate;
-  logic ram_freed;
-  logic ram_armed;
-  logic ram_timeout;
-  logic ram_unexpected;
+  logic ram_lookup;
+  logic ram_error;
+  logic ram_timeout_op;
+  logic ram_last;
+  logic ram_range;
+  logic ram_swept;
+  logic [GROUPS-1:0] ram_np_hits;
+  logic [GROUPS-1:0] ram_uio_hits;
   logic ram_class;
   logic [INDEX-1:0] ram_index;
   logic [1:0] ram_port;
@@ -368,19 +392,38 @@ module ctu_bank #(
   // pipeline control has no reset: it drains in the first cycles of the long reset
   always_ff @(posedge clk) begin
     ram_slot <= in_valid;
-    ram_pass <= is_pass;
-    ram_allocated <= is_alloc_np || alloc_uio_act;
-    ram_restore <= is_lookup && target_hit;
-    ram_generate <= (is_error_or_timeout && target_hit) || sweep_act;
-    ram_freed <= freed;
-    ram_armed <= is_lookup && target_hit && !last;
-    ram_timeout <= is_timeout && target_hit;
-    ram_unexpected <= is_lookup && !target_hit;
+    ram_pass <= in_pass;
+    ram_allocated <= in_alloc_np || alloc_uio_act;
+    ram_lookup <= in_lookup;
+    ram_error <= in_error;
+    ram_timeout_op <= in_timeout;
+    ram_last <= last;
+    ram_range <= in_range;
+    ram_swept <= sweep_act;
+    ram_np_hits <= np_hits;
+    ram_uio_hits <= uio_hits;
     ram_class <= op_class;
     ram_index <= op_index;
     ram_port <= in_port;
     ram_hdr <= in_hdr;
   end
+
+  // result of the tag check
+  logic ram_hit;
+  logic ram_restore;
+  logic ram_generate;
+  logic ram_freed;
+  logic ram_armed;
+  logic ram_timeout;
+  logic ram_unexpected;
+
+  assign ram_hit = ram_range && (ram_class ? |ram_uio_hits : |ram_np_hits);
+  assign ram_restore = ram_lookup && ram_hit;
+  assign ram_generate = ((ram_error || ram_timeout_op) && ram_hit) || ram_swept;
+  assign ram_freed = ((ram_error || ram_timeout_op || (ram_lookup && ram_last)) && ram_hit) || ram_swept;
+  assign ram_armed = ram_lookup && ram_hit && !ram_last;
+  assign ram_timeout = ram_timeout_op && ram_hit;
+  assign ram_unexpected = ram_lookup && !ram_hit;
 
   // stage 5 register on the SRAM read data
   logic ecc_slot;
@@ -398,7 +441,8 @@ module ctu_bank #(
   logic [143:0] ecc_hdr;
   logic [63:0] ecc_word;
 
-  // a late free two operations ahead of a stage 3 free of the same tag takes its place
+  // a stage 3 free of a tag that the late free two operations ahead has freed is not counted again
+  // (the late free's index is still in xout_free_index)
   logic late_ahead;
   logic freed_twice;
 
@@ -529,51 +573,55 @@ module ctu_bank #(
   end
 
   // expiry scan, ordered tags before UIO tags
+  logic [2*TAGS-1:0] expiry_request;
+  logic [2*GROUPS-1:0] expiry_group_request;
   logic expiry_found;
   logic [2*TAGS-1:0] expiry_first;
   logic [INDEX:0] expiry_index;
-  logic expiry_load;
-  logic [1:0] expiry_uio_port;
+  logic expiry_idle;
+  logic expiry_staged;
+
+  assign expiry_request = {uio_pending, np_pending};
+
+  always_comb begin
+    for (int g = 0; g < 2 * GROUPS; g++) begin
+      expiry_group_request[g] = |expiry_request[g*16 +: 16];
+    end
+  end
 
   ctu_bank_first #(
     .WIDTH(2 * TAGS)
   ) u_expiry (
-    .request({uio_pending, np_pending}),
+    .request(expiry_request),
+    .group_request(expiry_group_request),
     .found(expiry_found),
     .first(expiry_first),
     .index(expiry_index)
   );
 
-  for (genvar b = 0; b < 2; b++) begin : g_expiry_port
-    logic [TAGS-1:0] port_bit;
+  // a tag is marked reported when it is taken into exp_index, so a tag freed and allocated again while offered is reported again
+  assign expiry_idle = !exp_valid && !expiry_staged;
+  assign np_report = {TAGS{expiry_idle}} & expiry_first[TAGS-1:0];
+  assign uio_report = {TAGS{expiry_idle}} & expiry_first[2*TAGS-1:TAGS];
 
-    always_comb begin
-      for (int i = 0; i < TAGS; i++) begin
-        port_bit[i] = uio_port[i][b];
-      end
-    end
-
-    assign expiry_uio_port[b] = |(expiry_first[2*TAGS-1:TAGS] & port_bit);
-  end
-
-  // a tag is marked reported when it is loaded, so a tag freed and allocated again while offered is reported again
-  assign expiry_load = !exp_valid && expiry_found;
-  assign np_report = {TAGS{expiry_load}} & expiry_first[TAGS-1:0];
-  assign uio_report = {TAGS{expiry_load}} & expiry_first[2*TAGS-1:TAGS];
-
+  // the port of a UIO tag is looked up from exp_index a cycle later, before exp_valid rises
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
+      expiry_staged <= 1'b0;
       exp_valid <= 1'b0;
     end else begin
-      exp_valid <= expiry_load || (exp_valid && !exp_ready);
+      expiry_staged <= expiry_idle && expiry_found;
+      exp_valid <= expiry_staged || (exp_valid && !exp_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (expiry_load) begin
+    if (expiry_idle) begin
       exp_class <= expiry_index[INDEX];
       exp_index <= expiry_index[INDEX-1:0];
-      exp_port <= expiry_index[INDEX] ? expiry_uio_port : expiry_index[INDEX-1 -: 2];
+    end
+    if (expiry_staged) begin
+      exp_port <= exp_class ? uio_port[exp_index] : exp_index[INDEX-1 -: 2];
     end
   end
 

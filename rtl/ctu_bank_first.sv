@@ -2,6 +2,7 @@ module ctu_bank_first #(
   parameter int WIDTH = 256
 ) (
   input  logic [WIDTH-1:0] request,
+  input  logic [WIDTH/16-1:0] group_request,
   output logic found,
   output logic [WIDTH-1:0] first,
   output logic [$clog2(WIDTH)-1:0] index
@@ -37,17 +38,15 @@ module ctu_bank_first #(
     end
   endfunction
 
-  logic [GROUPS-1:0] group_any;
   logic [GROUPS-1:0] group_first;
   logic [WIDTH-1:0] local_first;
 
-  // lowest within each group of 16, and the lowest group
+  // group_request is the OR of each group of 16 requests, which the caller can often form earlier
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_any[g] = |request[g*GROUP +: GROUP];
       local_first[g*GROUP +: GROUP] = GROUP'(lowest(SPAN'(request[g*GROUP +: GROUP]), GROUP));
     end
-    group_first = GROUPS'(lowest(SPAN'(group_any), GROUPS));
+    group_first = GROUPS'(lowest(SPAN'(group_request), GROUPS));
   end
 
   always_comb begin
@@ -56,7 +55,7 @@ module ctu_bank_first #(
     end
   end
 
-  assign found = |group_any;
+  assign found = |group_request;
 
   // the group number and the member number of the selected group
   logic [$clog2(GROUPS)-1:0] group_index;
