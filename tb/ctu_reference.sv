@@ -146,6 +146,16 @@ package ctu_reference;
     function new();
       state = REQUEST_NEW;
       end_kind = END_NONE;
+      tag = '0;
+      issue_order = 0;
+      may_fence = 0;
+      must_fence = 0;
+      must_drop = 0;
+      displaced = 0;
+      lost_target = 0;
+      expect_lowest = 0;
+      answered = 0;
+      carries_data = 0;
       last_accepted_cycle = -1;
       issue_cycle = -1;
       end_cycle = -1;
@@ -177,6 +187,15 @@ package ctu_reference;
 
     function new();
       latency = -1;
+      owner = null;
+      intended = null;
+      last = 0;
+      expect_drop = 0;
+      reason = "";
+      lost = 0;
+      accepted = 0;
+      restored = 0;
+      dropped = 0;
     endfunction
   endclass
 
@@ -226,9 +245,32 @@ package ctu_reference;
     function new(longint unsigned seed);
       random = new(seed);
       key_salt = int'(random.next());
+      cycle = 0;
+      errors = 0;
+      epoch = 0;
+      request_serial = 0;
+      completion_serial = 0;
+      timeout_period = 0;
+      window_check = 0;
+      count_restored = 0;
+      count_generated = 0;
+      count_generated_timeout = 0;
+      count_dropped_posted = 0;
+      count_dropped_completions = 0;
+      count_lost = 0;
+      last_restored = null;
+      for (int k = 0; k < 5; k++)
+        count_accepted[k] = 0;
       for (int p = 0; p < 4; p++) begin
         fence[p] = PORT_OPEN;
         fence_floor[p] = -1;
+        accept_count[p] = 0;
+        completion_count[p] = 0;
+        ring[p] = 0;
+        issue_count[p] = 0;
+        count_left[p] = 0;
+        egress_count[p] = 0;
+        window_failed[p] = 0;
       end
     endfunction
 

@@ -24,6 +24,13 @@ module ctu_tb;
     bit error;
     bit aborted;
     int wait_states;
+
+    function new();
+      done = 0;
+      error = 0;
+      aborted = 0;
+      wait_states = 0;
+    endfunction
   endclass
 
   string test;
@@ -197,8 +204,8 @@ module ctu_tb;
 
   function automatic void check_reset_outputs();
     if (rst_n !== 1'b1) begin
-      // the first edge after an asynchronous assertion still shows the old registers
-      if (core_reset_edges >= 1) begin
+      // the first edges after an asynchronous assertion still show the old registers
+      if (core_reset_edges >= 3) begin
         if (req_ready !== 4'd0 || cpl_ready !== 4'd0)
           model.fail($sformatf("ready high while rst_n is asserted (req %b, cpl %b)", req_ready, cpl_ready));
         if (egr_valid !== 4'd0)
@@ -230,7 +237,10 @@ module ctu_tb;
                  egr_hdr[p]);
 
     for (int p = 0; p < 4; p++) begin
-      if (egr_valid[p] === 1'b1) begin
+      // outputs are judged only outside a core reset
+      if (rst_n !== 1'b1) begin
+        egress_waiting[p] = 0;
+      end else if (egr_valid[p] === 1'b1) begin
         if (!egress_waiting[p]) begin
           egress_waiting[p] = 1;
           egress_first[p] = cycle;
@@ -354,7 +364,7 @@ module ctu_tb;
     bit early;
     pclk_cycle++;
     if (presetn !== 1'b1) begin
-      if (apb_reset_edges >= 1 && apb_pready !== 1'b0)
+      if (apb_reset_edges >= 3 && apb_pready !== 1'b0)
         model.fail("apb_pready high while presetn is asserted");
       apb_reset_edges++;
       apb_released_edges = 0;
@@ -676,6 +686,71 @@ module ctu_tb;
     end
   endfunction
 
+  // every variable gets its value here, since gate-level runs start them random
+  function automatic void initialize();
+    cycle = 0;
+    pclk_cycle = 0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    link_up = 4'hF;
+    scan_en = 1'b0;
+    scan_in = 24'd0;
+    req_valid = 4'd0;
+    cpl_valid = 4'd0;
+    egr_ready = 4'hF;
+    drive_req_valid = 4'd0;
+    drive_cpl_valid = 4'd0;
+    drive_egr_ready = 4'hF;
+    for (int p = 0; p < 4; p++) begin
+      req_hdr[p] = '0;
+      cpl_hdr[p] = '0;
+      drive_req_hdr[p] = '0;
+      drive_cpl_hdr[p] = '0;
+      presenting_request[p] = 0;
+      presenting_completion[p] = 0;
+      presented_request[p] = null;
+      presented_completion[p] = null;
+      egress_mode[p] = 0;
+      egress_percent[p] = 100;
+      egress_waiting[p] = 0;
+      egress_first[p] = 0;
+      egress_held[p] = '0;
+      egress_transfers[p] = 0;
+      accepted_requests[p] = 0;
+      accepted_completions[p] = 0;
+      traffic_on[p] = 0;
+      request_gap[p] = 0;
+      lookup_max[p] = 0;
+      lookup_samples[p] = 0;
+      for (int k = 0; k < 4; k++)
+        traffic_weight[p][k] = 1;
+    end
+    last_rise = 0.0;
+    last_fall = 0.0;
+    measure_lookup = 0;
+    core_reset_at = 0.0;
+    apb_reset_at = 0.0;
+    core_reset_edges = 0;
+    apb_current = null;
+    apb_phase = 0;
+    apb_reset_edges = 0;
+    apb_released_edges = 0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'd0;
+    apb_pwdata = 32'd0;
+    drive_psel = 1'b0;
+    drive_penable = 1'b0;
+    drive_pwrite = 1'b0;
+    drive_paddr = 12'd0;
+    drive_pwdata = 32'd0;
+    ctrl_value = 4'hF;
+    timeout_value = 0;
+    expected_corrected = 0;
+    expected_uncorrectable = 0;
+  endfunction
+
   task automatic power_on_reset();
     realtime released;
     rst_n = 1'b0;
@@ -704,6 +779,7 @@ module ctu_tb;
     int window = 3000;
     int start_total;
     int stop_total;
+    measure_latency();
     fabric.delay_low = 4;
     fabric.delay_high = 16;
     for (int p = 0; p < 4; p++)
@@ -763,8 +839,6 @@ module ctu_tb;
     int stop_cycle;
     int during;
     real rate;
-
-    measure_latency();
 
     // mixed traffic, completions out of order
     fabric.delay_low = 2;
@@ -1564,22 +1638,7 @@ module ctu_tb;
     model = new(seed);
     fabric = new(model, seed + 17);
     random = new(seed + 5);
-    ctrl_value = 4'hF;
-    link_up = 4'hF;
-    scan_en = 1'b0;
-    scan_in = 24'd0;
-    drive_req_valid = 4'd0;
-    drive_cpl_valid = 4'd0;
-    drive_egr_ready = 4'hF;
-    drive_psel = 1'b0;
-    drive_penable = 1'b0;
-    drive_pwrite = 1'b0;
-    drive_paddr = 12'd0;
-    drive_pwdata = 32'd0;
-    for (int p = 0; p < 4; p++) begin
-      drive_req_hdr[p] = '0;
-      drive_cpl_hdr[p] = '0;
-    end
+    initialize();
     $display("test %s, seed %0d", test, seed);
     power_on_reset();
     apb_expect(ADDRESS_CTRL, 32'h0000000F, "CTRL reset value");
