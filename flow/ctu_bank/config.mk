@@ -1,0 +1,32 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = ctu_bank
+export VERILOG_FILES = $(addprefix $(CTU_ROOT)/rtl/, \
+  ctu_bank.sv ctu_bank_first.sv ctu_bank_tags.sv ctu_ecc_decode.sv ctu_ecc_encode.sv ctu_tag_ram.sv)
+export SDC_FILE = $(CTU_ROOT)/constraints/ctu_bank.sdc
+export CTU_SDC_FILE = $(SDC_FILE)
+
+# tag SRAMs
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# scan chains by clock and scan port bit
+export SCAN_CHAINS = clk {0 1 2 3}
+
+# floorplan
+# 1,850 sites by 327 rows at the specification's aspect of 0.88: the first
+# synthesis gave 2,886 um2 of cells, 3,129 with scan, so 53% needs about 8,820 um2;
+# a row's height is left at the south and north edges, so that the outer rails
+# keep their vias inside the die
+export DIE_AREA = 0 0 99.9 88.83
+export CORE_AREA = 0 0.27 99.9 88.56
+export MACRO_PLACEMENT_TCL = $(CTU_ROOT)/flow/ctu_bank/macros.tcl
+export PDN_TCL = $(CTU_ROOT)/flow/ctu_bank/pdn.tcl
+export POST_PDN_TCL = $(CTU_ROOT)/flow/ctu_bank/pins.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,33 @@
+# views of a hardened level for the level above, written in a session of their
+# own for each corner, because a view written with several corners loaded takes
+# the slow corner's clock-to-output at the fast one too
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set stage $::env(ABSTRACT_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# the SDC is read without drivers and loads, which write_timing_model would fold
+# into every arc
+set ::env(ABSTRACT_VIEW) 1
+if {[string index $stage 0] >= 4} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(CTU_SDC_FILE)
+
+set spef $::env(RESULTS_DIR)/[string index $stage 0]_final.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+set corner [lindex $::env(CORNERS) 0]
+set name $::env(DESIGN_NAME)
+file mkdir $::env(ABSTRACT_DIR)
+write_timing_model -library_name ${name}_$corner $::env(ABSTRACT_DIR)/${name}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$name.lef
+}
+puts "abstract: $name $corner from $stage"

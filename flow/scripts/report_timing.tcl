@@ -1,0 +1,20 @@
+# setup paths of a database at one corner in one mode, e.g.
+# make -C $FLOW_HOME ... run RUN_SCRIPT=flow/scripts/report_timing.tcl CORNERS=slow SIGNOFF_MODE=func REPORT_DB=...
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(REPORT_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+if {[llength [get_cells -quiet -filter "ref_name =~ CLKBUF*||ref_name =~ BUFx*" *clkbuf*]] || [string match *4_cts* $::env(REPORT_DB)]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(CTU_SDC_FILE)
+estimate_parasitics -placement
+
+report_units
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format summary
+report_checks -path_delay max -group_path_count 3 -fields {fanout slew cap} -digits 1

@@ -1,0 +1,109 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := $(CURDIR)/build/flow
+FLOW_CORES := 8
+FLOW_LEVELS := ctu_bank ctu_top
+FLOW_STAGES := synth floorplan place cts grt route finish
+
+# the platform sets DONT_USE_CELLS with '=', so the list goes on the command line;
+# DFFHQx4 has no scan twin, and SDFH stays usable so that repair can size scan flops
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+flow_stamps = $(FLOW_BUILD)/$(1)/stamps
+
+# ORFS steps, result and own scripts of each stage
+flow_steps_synth := do-yosys-canonicalize do-yosys do-1_synth
+flow_steps_floorplan := do-floorplan
+flow_steps_place := do-place
+flow_steps_cts := do-cts
+flow_steps_grt := do-grt
+flow_steps_route := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+flow_steps_finish := do-finish do-gds
+
+flow_result_synth := 1_synth.odb
+flow_result_floorplan := 2_floorplan.odb
+flow_result_place := 3_place.odb
+flow_result_cts := 4_cts.odb
+flow_result_grt := 5_1_grt.odb
+flow_result_route := 5_route.odb
+flow_result_finish := 6_final.odb
+
+flow_scripts_synth :=
+flow_scripts_floorplan = flow/scripts/scan_swap.tcl $(wildcard flow/$(1)/*.tcl)
+flow_scripts_place := flow/scripts/scan_stitch.tcl flow/scripts/vt_share.tcl
+flow_scripts_cts := flow/scripts/post_cts.tcl flow/scripts/vt_share.tcl
+flow_scripts_grt :=
+flow_scripts_route :=
+flow_scripts_finish :=
+
+flow_previous_synth :=
+flow_previous_floorplan := synth
+flow_previous_place := floorplan
+flow_previous_cts := place
+flow_previous_grt := cts
+flow_previous_route := grt
+flow_previous_finish := route
+
+# synthesis reads only these settings, besides the RTL and the SDC
+FLOW_SYNTH_SETTINGS := ^export (PLATFORM|DESIGN_NAME|SYNTH_\w+|ASAP7_USE_VT|ADDER_MAP_FILE|ABC_\w+|CORNER|ADDITIONAL_LIBS|ADDITIONAL_LEFS)\b
+
+# a stage runs again when the content of its inputs changes: the .inputs stamp
+# holds their hashes and is rewritten only when one of them differs
+define flow_stage
+$(call flow_stamps,$(1))/$(2).inputs: $(if $(flow_previous_$(2)),$(call flow_stamps,$(1))/$(flow_previous_$(2)).done) flow-force
+	@mkdir -p $$(@D)
+	@{ echo '$$(call flow_orfs,$(1)) $(flow_steps_$(2))'; \
+	  $(if $(filter synth,$(2)),grep -hE '$(FLOW_SYNTH_SETTINGS)' flow/common.mk flow/$(1)/config.mk;) \
+	  sha256sum $(if $(filter-out synth,$(2)),flow/common.mk flow/$(1)/config.mk) constraints/$(1).sdc $(call flow_scripts_$(2),$(1)) \
+	    $(if $(flow_previous_$(2)),$(call flow_results,$(1))/$(flow_result_$(flow_previous_$(2)))) \
+	    $(if $(filter synth,$(2)),$$$$($$(call flow_orfs,$(1)) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')) \
+	    $(if $(filter ctu_top,$(1)),$(wildcard $(FLOW_BUILD)/ctu_bank/views/*)); \
+	} > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) $(2) inputs changed"; fi
+
+$(call flow_stamps,$(1))/$(2).done: $(call flow_stamps,$(1))/$(2).inputs
+	$$(call flow_orfs,$(1)) $(flow_steps_$(2))
+	@touch $$@
+
+.PHONY: flow-$(1)-$(2)
+flow-$(1)-$(2): $(call flow_stamps,$(1))/$(2).done
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
+
+# the bank's views for the top, one corner a session, from the stage named here
+# until the bank is routed
+FLOW_BANK_VIEW_STAGE ?= place
+FLOW_BANK_VIEWS := $(FLOW_BUILD)/ctu_bank/views
+
+$(call flow_stamps,ctu_bank)/views.inputs: $(call flow_stamps,ctu_bank)/$(FLOW_BANK_VIEW_STAGE).done flow-force
+	@{ echo $(FLOW_BANK_VIEW_STAGE); sha256sum flow/scripts/abstract.tcl constraints/ctu_bank.sdc \
+	    $(call flow_results,ctu_bank)/$(flow_result_$(FLOW_BANK_VIEW_STAGE)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: ctu_bank views inputs changed"; fi
+
+$(call flow_stamps,ctu_bank)/views.done: $(call flow_stamps,ctu_bank)/views.inputs
+	for corner in slow fast; do \
+	  $(call flow_orfs,ctu_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_DIR=$(FLOW_BANK_VIEWS) \
+	    ABSTRACT_STAGE=$(basename $(flow_result_$(FLOW_BANK_VIEW_STAGE))) || exit 1; \
+	done
+	@touch $@
+
+.PHONY: flow-ctu_bank-views
+flow-ctu_bank-views: $(call flow_stamps,ctu_bank)/views.done
+
+$(call flow_stamps,ctu_top)/synth.inputs: $(call flow_stamps,ctu_bank)/views.done
+
+.PHONY: flow flow-force
+flow: flow-ctu_bank-finish flow-ctu_bank-views flow-ctu_top-finish
+
+flow-force:
+
+# setup paths of a level's stage in the func mode at the slow corner
+flow-%-report:
+	$(call flow_orfs,$(firstword $(subst -, ,$*))) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl \
+	  CORNERS=slow SIGNOFF_MODE=func RUN_LOG_NAME_STEM=report_$(lastword $(subst -, ,$*)) \
+	  REPORT_DB=$(call flow_results,$(firstword $(subst -, ,$*)))/$(flow_result_$(lastword $(subst -, ,$*)))
