@@ -1273,10 +1273,12 @@ module ctu_tb;
 
   task automatic window_sequence(input int port);
     ctu_request first;
+    ctu_request oldest;
     ctu_request writes[$];
     ctu_request late[$];
     first = send(port, KIND_UIO_WRITE, ANSWER_HOLD);
-    for (int i = 0; i < 64; i++)
+    oldest = send(port, KIND_POSTED);
+    for (int i = 1; i < 64; i++)
       void'(send(port, KIND_POSTED));
     for (int i = 1; i <= 255; i++)
       writes.push_back(send(port, KIND_UIO_WRITE));
@@ -1287,8 +1289,12 @@ module ctu_tb;
     foreach (writes[i])
       wait_ended(writes[i], END_COMPLETION, 3000, "UIO writes W1 to W255");
     cycles(100);
-    if (late[0].state != REQUEST_NEW)
-      model.fail("a 256th UIO write was accepted while 255 followed the oldest queued posted write");
+    foreach (late[i]) begin
+      if (late[i].state != REQUEST_NEW)
+        model.fail($sformatf("req%0d accepted %s in cycle %0d, the %0dth UIO write after %s (accepted in cycle %0d), which waits for the held %s",
+                             port, late[i].describe(), late[i].accept_cycle, 256 + i, oldest.describe(),
+                             oldest.accept_cycle, first.describe()));
+    end
     fabric.release_held(first, 0);
     foreach (late[i])
       wait_ended(late[i], END_COMPLETION, 1000, "UIO writes after the window");
@@ -1312,7 +1318,8 @@ module ctu_tb;
       wait_state(held[i], REQUEST_ISSUED, 2000, "256 outstanding UIO writes");
     cycles(100);
     if (extra.state != REQUEST_NEW)
-      model.fail("a UIO write was accepted while 256 of its port were outstanding");
+      model.fail($sformatf("req1 accepted %s in cycle %0d while 256 UIO writes of the port, accepted by cycle %0d, were held",
+                           extra.describe(), extra.accept_cycle, held[255].accept_cycle));
     fabric.release_held(held[0], 0);
     wait_state(extra, REQUEST_PENDING, 300, "UIO write after one of 256 completed");
     fabric.release_all(1, 20);
