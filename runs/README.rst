@@ -1,0 +1,47 @@
+Runs
+====
+
+Each decisive run of the flow has a record here. Slack is in ps at the SS corner in the ``func`` mode
+with 5% OCV and 28 ps of setup uncertainty, from placement parasitics before routing, and hold is at
+the FF corner in the flow's own mode (``func`` clock with ``scan_en`` free) unless the record says
+otherwise. Figures that rest on the typical-only SRAM models are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Area (um²)
+     - Cells
+   * - `01 <01_bank_synth.rst>`_
+     - ``ctu_bank``
+     - synthesis
+     -
+     -
+     -
+     -
+     - 2,886 and 1,380 of SRAM
+     - 23,450
+   * - `02 <02_bank_place.rst>`_
+     - ``ctu_bank``
+     - placement
+     - +29.4 (flow mode -48.5)
+     - 0
+     - -0.6 before repair
+     - 3.86 (73 tiles, 0.27%)
+     - 4,712 (53.4%)
+     - 24,970
+   * - `03 <03_bank_cts.rst>`_
+     - ``ctu_bank``
+     - clock tree and repair
+     - +0.6
+     - 0
+     - +10.0 (flow mode, both corners)
+     -
+     - 4,895 (55.5%)
+     - 26,323
