@@ -19,8 +19,8 @@ export SIGNOFF_MODE = flow
 
 # timing corners
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CTU_SLOW_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CTU_FAST_MACRO_LIBS)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
@@ -34,10 +34,14 @@ export POST_GLOBAL_PLACE_TCL = $(CTU_SCRIPTS)/scan_stitch.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export POST_DETAIL_PLACE_TCL = $(CTU_SCRIPTS)/supply_connect.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CTU_SCRIPTS)/post_cts.tcl
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(CTU_SCRIPTS)/supply_connect.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 0

@@ -33,9 +33,9 @@ flow_result_finish := 6_final.odb
 
 flow_scripts_synth :=
 flow_scripts_floorplan = flow/scripts/scan_swap.tcl $(wildcard flow/$(1)/*.tcl)
-flow_scripts_place := flow/scripts/scan_stitch.tcl flow/scripts/vt_share.tcl
+flow_scripts_place := flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl
 flow_scripts_cts := flow/scripts/post_cts.tcl flow/scripts/vt_share.tcl
-flow_scripts_grt :=
+flow_scripts_grt := flow/scripts/supply_connect.tcl
 flow_scripts_route :=
 flow_scripts_finish :=
 
@@ -107,3 +107,10 @@ flow-%-report:
 	$(call flow_orfs,$(firstword $(subst -, ,$*))) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl \
 	  CORNERS=slow SIGNOFF_MODE=func RUN_LOG_NAME_STEM=report_$(lastword $(subst -, ,$*)) \
 	  REPORT_DB=$(call flow_results,$(firstword $(subst -, ,$*)))/$(flow_result_$(lastword $(subst -, ,$*)))
+
+# floorplan and scan targets on the placed bank
+.PHONY: check-floorplan check-floorplan-%
+check-floorplan: check-floorplan-ctu_bank
+
+check-floorplan-%: $(FLOW_BUILD)/%/stamps/place.done
+	CHECK_LEVEL=$* CHECK_DB=$(call flow_results,$*)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl

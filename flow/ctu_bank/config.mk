@@ -9,6 +9,8 @@ export CTU_SDC_FILE = $(SDC_FILE)
 # tag SRAMs
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CTU_SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export CTU_FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
 
 # scan chains by clock and scan port bit
 export SCAN_CHAINS = clk {0 1 2 3}

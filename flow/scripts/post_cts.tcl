@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] vt_share.tcl]
 
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

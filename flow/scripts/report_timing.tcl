@@ -18,3 +18,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format summary
 report_checks -path_delay max -group_path_count 3 -fields {fanout slew cap} -digits 1
+if {[info exists ::clock_tree_built]} {
+  report_clock_skew
+  report_clock_min_period
+  puts "mean clock arrival [mean_clock_arrival clk] ps"
+}

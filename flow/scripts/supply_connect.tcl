@@ -1,0 +1,2 @@
+# cells that repair and the tree add after the grid get their supply pins here
+global_connect
