@@ -851,6 +851,15 @@ package ctu_reference;
       end
     endfunction
 
+    function int pending_ordered(int port);
+      int count = 0;
+      foreach (ordered_queue[port][i]) begin
+        if (ordered_queue[port][i].state == REQUEST_PENDING)
+          count++;
+      end
+      return count;
+    endfunction
+
     function int live_count(int port, bit posted);
       int count = 0;
       foreach (live[serial]) begin

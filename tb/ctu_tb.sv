@@ -773,6 +773,20 @@ module ctu_tb;
     apb_expect(ADDRESS_ECC_UNCORRECTABLE, expected_uncorrectable, {what, ": ECC_UNCORRECTABLE"});
   endtask
 
+  // unlisted addresses answer pslverr and read zero, ECC_INJECT reads zero
+  task automatic check_register_map(input string what);
+    logic [11:0] unlisted [6] = '{12'h020, 12'h024, 12'h03C, 12'h100, 12'h808, 12'hFFC};
+    logic [31:0] data;
+    bit error;
+    foreach (unlisted[i]) begin
+      apb_access(0, unlisted[i], 32'd0, data, error);
+      if (!error || data !== 32'd0)
+        model.fail($sformatf("%s: read of unlisted address %03h gave pslverr %0d, data %h", what, unlisted[i], error,
+                             data));
+    end
+    apb_expect(ADDRESS_ECC_INJECT, 32'd0, {what, ": ECC_INJECT reads zero"});
+  endtask
+
   // tests
 
   task automatic test_workload();
@@ -929,13 +943,23 @@ module ctu_tb;
       traffic(p, 30, 25, 25, 20);
     cycles(300);
     for (int p = 0; p < 4; p++) begin
-      // outstanding requests that only containment can end
-      for (int i = 0; i < 4; i++) begin
+      // outstanding ordered requests across the wrap of the ring
+      traffic_on[p] = 0;
+      while (request_queue[p].size() > 0 || presenting_request[p] || model.pending_ordered(p) > 0)
+        @(posedge clk);
+      repeat ((254 - model.ring[p] + 256) % 256)
+        void'(send(p, KIND_ORDERED));
+      for (int i = 0; i < 4; i++)
         void'(send(p, KIND_ORDERED, ANSWER_NEVER));
+
+      // and UIO requests that only containment can end
+      for (int i = 0; i < 4; i++)
         void'(send(p, KIND_UIO_READ, ANSWER_NEVER));
-      end
       void'(send(p, KIND_UIO_WRITE, ANSWER_NEVER));
       void'(send(p, KIND_UIO_WRITE, ANSWER_NEVER));
+      while (request_queue[p].size() > 0)
+        @(posedge clk);
+      traffic(p, 30, 25, 25, 20);
       cycles(80);
       for (int q = 0; q < 4; q++)
         others[q] = egress_transfers[q];
@@ -975,6 +999,30 @@ module ctu_tb;
       cycles(300);
     end
     drain(4000, "link down");
+
+    // every bank nearly full of UIO tags, then one port fenced
+    begin
+      ctu_request full[$];
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < 250; i++)
+          full.push_back(send(p, KIND_UIO_READ, ANSWER_HOLD));
+      end
+      foreach (full[i])
+        wait_state(full[i], REQUEST_ISSUED, 1500, "1000 UIO requests outstanding at once");
+      link_down(1);
+      foreach (full[i]) begin
+        if (full[i].port == 1)
+          wait_ended(full[i], END_ERROR, 1500, "UIO tags swept from a full unit");
+      end
+      fabric.forget_port(1);
+      foreach (full[i]) begin
+        if (full[i].port != 1 && full[i].state != REQUEST_ISSUED)
+          model.fail($sformatf("%s of an open port ended while port 1 was swept", full[i].describe()));
+      end
+      fabric.release_all(1, 30);
+      drain(3000, "full unit");
+      link_restore(1);
+    end
     check_counters("link down");
   endtask
 
@@ -992,12 +1040,18 @@ module ctu_tb;
     fabric.delay_low = 4;
     fabric.delay_high = 16;
     set_timeout(period);
+    for (int p = 0; p < 4; p++)
+      traffic(p, 30, 30, 30, 10);
+    cycles(random.range(20, 80));
+    traffic_stop();
 
     // requests left unanswered
     for (int p = 0; p < 4; p++) begin
       never.push_back(send(p, KIND_ORDERED, ANSWER_NEVER));
       never.push_back(send(p, KIND_ORDERED, ANSWER_NEVER));
       never.push_back(send(p, KIND_UIO_READ, ANSWER_NEVER));
+      never.push_back(send(p, KIND_UIO_READ, ANSWER_NEVER));
+      never.push_back(send(p, KIND_UIO_WRITE, ANSWER_NEVER));
       never.push_back(send(p, KIND_UIO_WRITE, ANSWER_NEVER));
     end
     partial = send(3, KIND_UIO_READ, ANSWER_HOLD);
@@ -1028,8 +1082,8 @@ module ctu_tb;
       request_gap[p] = 0;
 
     // late completions racing queued timeouts, and new owners of the freed tags
-    for (int i = 0; i < 24; i++) begin
-      race.push_back(send(0, KIND_UIO_READ, ANSWER_HOLD));
+    for (int i = 0; i < 48; i++) begin
+      race.push_back(send(i % 4, KIND_UIO_READ, ANSWER_HOLD));
       race[i].carries_data = 0;
     end
     foreach (race[i])
@@ -1038,8 +1092,8 @@ module ctu_tb;
     while (model.count_generated == base && cycle < race[0].issue_cycle + 3 * period + queueing)
       @(posedge clk);
     fabric.release_all(0, 2);
-    for (int i = 0; i < 24; i++)
-      takers.push_back(send(1, KIND_UIO_READ));
+    for (int i = 0; i < 48; i++)
+      takers.push_back(send(i % 4, KIND_UIO_READ));
     foreach (race[i])
       wait_ended(race[i], END_NONE, 3 * period + queueing, "timeout race");
     foreach (takers[i])
@@ -1048,7 +1102,7 @@ module ctu_tb;
       if (race[i].end_kind == END_COMPLETION)
         won++;
     end
-    $display("timeout race: %0d late completions won, %0d timeouts won", won, 24 - won);
+    $display("timeout race: %0d late completions won, %0d timeouts won", won, 48 - won);
     drain(2000, "timeout race");
     #(CONFIG_DELAY + 20.0);
     apb_expect(ADDRESS_TIMEOUTS, model.count_generated_timeout & 32'hFFFF, "TIMEOUTS");
@@ -1176,6 +1230,7 @@ module ctu_tb;
       model.fail("no double-bit error reached a UIO write, so the lost write case was not run");
     $display("double-bit errors on UIO writes: %0d of 4 banks", uio_hits);
     check_counters("double-bit errors");
+    check_register_map("after ECC errors");
   endtask
 
   task automatic test_unexpected();
