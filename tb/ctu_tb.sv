@@ -1004,7 +1004,7 @@ module ctu_tb;
     begin
       ctu_request full[$];
       for (int p = 0; p < 4; p++) begin
-        for (int i = 0; i < 250; i++)
+        for (int i = 0; i < (p == 1 ? 400 : 200); i++)
           full.push_back(send(p, KIND_UIO_READ, ANSWER_HOLD));
       end
       foreach (full[i])
@@ -1047,12 +1047,12 @@ module ctu_tb;
 
     // requests left unanswered
     for (int p = 0; p < 4; p++) begin
-      never.push_back(send(p, KIND_ORDERED, ANSWER_NEVER));
-      never.push_back(send(p, KIND_ORDERED, ANSWER_NEVER));
-      never.push_back(send(p, KIND_UIO_READ, ANSWER_NEVER));
-      never.push_back(send(p, KIND_UIO_READ, ANSWER_NEVER));
-      never.push_back(send(p, KIND_UIO_WRITE, ANSWER_NEVER));
-      never.push_back(send(p, KIND_UIO_WRITE, ANSWER_NEVER));
+      for (int i = 0; i < 8; i++)
+        never.push_back(send(p, KIND_ORDERED, ANSWER_NEVER));
+      for (int i = 0; i < 4; i++) begin
+        never.push_back(send(p, KIND_UIO_READ, ANSWER_NEVER));
+        never.push_back(send(p, KIND_UIO_WRITE, ANSWER_NEVER));
+      end
     end
     partial = send(3, KIND_UIO_READ, ANSWER_HOLD);
     partial.header[105:96] = 10'd8;
@@ -1288,6 +1288,28 @@ module ctu_tb;
     other = send(2, KIND_UIO_READ);
     wait_ended(other, END_COMPLETION, 200, "port after the fence");
     drain(1000, "unexpected completions");
+
+    // wrong-port completions for tags of every bank
+    begin
+      ctu_request many[$];
+      for (int p = 0; p < 3; p++) begin
+        for (int i = 0; i < 300; i++) begin
+          many.push_back(send(p, KIND_UIO_READ, ANSWER_HOLD));
+          many[many.size() - 1].carries_data = 0;
+        end
+      end
+      foreach (many[i])
+        wait_state(many[i], REQUEST_ISSUED, 1500, "900 UIO requests outstanding");
+      for (int i = 0; i < 60; i++) begin
+        ctu_request victim = many[random.range(0, many.size() - 1)];
+        void'(inject((victim.port + random.range(1, 3)) % 4, victim.tag));
+      end
+      cycles(100);
+      fabric.release_all(1, 30);
+      foreach (many[i])
+        wait_ended(many[i], END_COMPLETION, 1500, "owner of a tag after wrong-port completions");
+      drain(1000, "wrong-port completions");
+    end
 
     // a flood on an idle unit
     for (int i = 0; i < 60; i++) begin
