@@ -15,17 +15,31 @@ module ctu_allocator (
   output logic [3:0][3:0]      bank_flex_grant
 );
 
-  // first request at or after the pointer, cyclically
+  // first request at or after the pointer, cyclically: a request wins unless one between the pointer and it is also set
   function automatic logic [3:0] first_from(input logic [3:0] request, input logic [1:0] pointer);
-    logic [3:0] above;
-    above = request & ~((4'd1 << pointer) - 4'd1);
-    return above != 4'd0 ? above & -above : request & -request;
+    logic [3:0] pick;
+    for (int i = 0; i < 4; i++) begin
+      pick[i] = request[i];
+      for (int k = 1; k < 4; k++) begin
+        if (2'(k) <= 2'(i) - pointer) begin
+          pick[i] &= !request[(i - k) & 3];
+        end
+      end
+    end
+    return pick;
   endfunction
 
   function automatic logic [2:0] first_from_three(input logic [2:0] request, input logic [1:0] pointer);
-    logic [2:0] above;
-    above = request & ~((3'd1 << pointer) - 3'd1);
-    return above != 3'd0 ? above & -above : request & -request;
+    logic [2:0] pick;
+    for (int i = 0; i < 3; i++) begin
+      pick[i] = request[i];
+      for (int k = 1; k < 3; k++) begin
+        if (k <= (i - int'(pointer) + 3) % 3) begin
+          pick[i] &= !request[(i - k + 3) % 3];
+        end
+      end
+    end
+    return pick;
   endfunction
 
   function automatic logic [1:0] encode(input logic [3:0] one_hot);
@@ -87,13 +101,15 @@ module ctu_allocator (
     end
   end
 
-  // pass 2: the k-th requesting port in rotated order takes the k-th free bank, banks with free UIO tags first
+  // pass 2: the k-th requesting port in rotated order takes the k-th free bank, banks with free UIO tags first.
+  // Only ports without a pass-1 request take part, so pass 2 does not wait for the pass-1 arbiters; a port that loses
+  // in pass 1 withholds its fixed item next cycle and is served here then.
   logic [3:0]      flex_request;
   logic [3:0][1:0] port_rank;
   logic [3:0][1:0] bank_rank;
   logic [3:0]      flex_won;
 
-  assign flex_request = flex_offer & ~fixed_won;
+  assign flex_request = flex_offer & ~fixed_offer;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin

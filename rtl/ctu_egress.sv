@@ -84,19 +84,26 @@ module ctu_egress (
 
   // credits: taken at grant, returned by a pop or by a slot that comes back without a header
   logic [3:0] credits;
-  logic [3:0] credits_next;
+  logic [3:0] credits_returned;
+  logic [3:0] credits_taken;
 
-  assign credits_next = credits - 4'(grant) + 4'(pop) + 4'(empty_return);
+  // both outcomes are formed before the late grant picks one
+  assign credits_returned = credits + 4'(pop) + 4'(empty_return);
+  assign credits_taken = credits_returned - 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 4'd8;
       has_credit <= 1'b1;
       credits_full <= 1'b1;
+    end else if (grant) begin
+      credits <= credits_taken;
+      has_credit <= credits_taken != 4'd0;
+      credits_full <= 1'b0;
     end else begin
-      credits <= credits_next;
-      has_credit <= credits_next != 4'd0;
-      credits_full <= credits_next == 4'd8;
+      credits <= credits_returned;
+      has_credit <= credits_returned != 4'd0;
+      credits_full <= credits_returned == 4'd8;
     end
   end
 

@@ -30,7 +30,7 @@ module ctu_ingress (
 
   output logic         ordered_valid,
   output logic [127:0] ordered_hdr,
-  output logic         ordered_passed,
+  output logic         ordered_bid,
   output logic         ordered_error,
   input  logic         ordered_pop,
 
@@ -90,15 +90,14 @@ module ctu_ingress (
   assign head_uio_write = head_class == 3'd3;
   assign head_ordered = !head_posted && !head_uio_read && !head_uio_write;
 
-  // UIO-write windows
+  // UIO-write windows, registered: the completion count and the oldest snapshot only grow, so the stale values are safe
   logic [8:0] issue_count;
+  logic [8:0] issue_count_plus;
   logic [8:0] outstanding_gap;
   logic [8:0] snapshot_gap;
+  logic       window_kept;
+  logic       window_taken;
   logic       window_open;
-
-  assign outstanding_gap = issue_count - completion_count;
-  assign snapshot_gap = issue_count - posted_oldest_snapshot;
-  assign window_open = outstanding_gap < 9'd256 && !(posted_nonempty && snapshot_gap >= 9'd255);
 
   // dispatch to the posted queue and the class FIFOs
   logic       posted_drop;
@@ -115,11 +114,22 @@ module ctu_ingress (
   assign uio_push = request_valid && (head_uio_read || (head_uio_write && window_open)) && uio_count != 2'd2;
   assign request_pop = posted_write_done || posted_drop || ordered_push || uio_push;
 
+  // the window is formed for both outcomes of this cycle's UIO write before the accept picks one
+  assign issue_count_plus = issue_count + 9'd1;
+  assign outstanding_gap = issue_count - completion_count;
+  assign snapshot_gap = issue_count - posted_oldest_snapshot;
+  assign window_kept = outstanding_gap < 9'd256 && !(posted_nonempty && snapshot_gap >= 9'd255);
+  assign window_taken = outstanding_gap < 9'd255 && !(posted_nonempty && snapshot_gap >= 9'd254);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_count <= 9'd0;
+      window_open <= 1'b0;
     end else if (uio_push && head_uio_write) begin
-      issue_count <= issue_count + 9'd1;
+      issue_count <= issue_count_plus;
+      window_open <= window_taken;
+    end else begin
+      window_open <= window_kept;
     end
   end
 
@@ -129,6 +139,7 @@ module ctu_ingress (
   logic [6:0] ordered_pointer [2];
   logic [1:0] ordered_passed_flag;
   logic [1:0] ordered_error_flag;
+  logic [1:0] ordered_bid_flag;
 
   ctu_pair_fifo #(
     .WIDTH (128)
@@ -169,9 +180,11 @@ module ctu_ingress (
         ordered_passed_flag[e] <= ordered_passed_flag[e] || fenced || posted_grant_pointer == ordered_pointer[e];
       end
     end
+
+    assign ordered_bid_flag[e] = ordered_passed_flag[e] && !ordered_error_flag[e];
   end
 
-  assign ordered_passed = ordered_passed_flag[ordered_read_index];
+  assign ordered_bid = ordered_bid_flag[ordered_read_index] && !fenced;
   assign ordered_error = ordered_error_flag[ordered_read_index] || fenced;
 
   // UIO FIFO

@@ -41,7 +41,7 @@ module ctu_pair_fifo #(
       write_index <= 1'b0;
       read_index <= 1'b0;
     end else begin
-      count <= count + 2'(push) - 2'(pop);
+      count <= pop ? count + 2'(push) - 2'd1 : count + 2'(push);
       if (push) begin
         write_index <= !write_index;
       end

@@ -64,22 +64,36 @@ module ctu_retire (
     logic [255:0] done_set;
     logic [255:0] done_clear;
     logic [8:0]   count;
+    logic [63:0]  group_select;
     logic [3:0]   group;
     logic [3:0]   window;
     logic [3:0]   run;
     logic [3:0]   group_clear;
-    logic [2:0]   advance;
+    logic [1:0]   offset_next;
+    logic [6:0]   group_plus;
+    logic         crossed;
 
-    assign group = done[{count[7:2], 2'b00} +: 4];
+    // the group that the count points at, kept one-hot beside the count so that no decoder sits in the loop
+    always_comb begin
+      group = 4'd0;
+      for (int g = 0; g < 64; g++) begin
+        group |= group_select[g] ? done[4 * g +: 4] : 4'd0;
+      end
+    end
+
     assign window = group >> count[1:0];
     assign run = {&window[3:0], &window[2:0], &window[1:0], window[0]};
-    assign advance = 3'(run[0]) + 3'(run[1]) + 3'(run[2]) + 3'(run[3]);
     assign group_clear = run << count[1:0];
+
+    // the run never leaves the group, so the count either moves to the next group or stays in this one
+    assign crossed = group_clear[3];
+    assign offset_next = count[1:0] + 2'(run[0]) + 2'(run[1]) + 2'(run[2]);
+    assign group_plus = count[8:2] + 7'd1;
 
     always_comb begin
       for (int i = 0; i < 256; i++) begin
         done_set[i] = report_valid && report_seq == 8'(i);
-        done_clear[i] = count[7:2] == 6'(i / 4) && group_clear[i % 4];
+        done_clear[i] = group_select[i / 4] && group_clear[i % 4];
       end
     end
 
@@ -87,12 +101,19 @@ module ctu_retire (
       if (!rst_n) begin
         done <= '0;
         count <= 9'd0;
+        group_select <= 64'd1;
       end else if (completion_reset[p]) begin
         done <= '0;
         count <= completion_reset_value[p];
+        group_select <= 64'd1 << completion_reset_value[p][7:2];
       end else begin
         done <= (done & ~done_clear) | done_set;
-        count <= count + 9'(advance);
+        if (crossed) begin
+          count <= {group_plus, 2'b00};
+          group_select <= {group_select[62:0], group_select[63]};
+        end else begin
+          count <= {count[8:2], offset_next};
+        end
       end
     end
 

@@ -13,56 +13,58 @@ module ctu_stream_buffer #(
   input  logic             out_pop
 );
 
-  logic [WIDTH-1:0] entry [2];
-  logic [1:0]       count;
-  logic [1:0]       count_next;
-  logic             write_index;
-  logic             read_index;
+  // head and tail registers, so the head that stage 2 reads is always a register
+  logic             tail_valid;
+  logic [WIDTH-1:0] tail_data;
   logic             push;
+  logic             head_load;
+  logic             tail_load;
+  logic             head_valid_next;
+  logic             tail_valid_next;
+  logic             head_clk;
+  logic             tail_clk;
 
   assign push = in_valid && in_ready;
-  assign count_next = count + 2'(push) - 2'(out_pop);
 
-  // the free entry follows the input while the buffer is ready, so no gate enable depends on an input port
-  for (genvar e = 0; e < 2; e++) begin : g_entry
-    logic entry_clk;
+  // the gate enables use no input port: an empty head and a free tail follow the input until a transfer
+  assign head_load = out_pop || !out_valid;
+  assign tail_load = in_ready && out_valid && !out_pop;
+  assign head_valid_next = head_load ? tail_valid || push : 1'b1;
+  assign tail_valid_next = tail_valid ? !out_pop : push && out_valid && !out_pop;
 
-    ctu_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (in_ready && write_index == 1'(e)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
+  ctu_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
 
-    logic [WIDTH-1:0] value;
+  always_ff @(posedge head_clk) begin
+    out_data <= tail_valid ? tail_data : in_data;
+  end
 
-    always_ff @(posedge entry_clk) begin
-      value <= in_data;
-    end
+  ctu_clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (tail_load),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
 
-    assign entry[e] = value;
+  always_ff @(posedge tail_clk) begin
+    tail_data <= in_data;
   end
 
   // the ready is a register, so it looks one transfer ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 2'd0;
-      write_index <= 1'b0;
-      read_index <= 1'b0;
+      out_valid <= 1'b0;
+      tail_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      count <= count_next;
-      if (push) begin
-        write_index <= !write_index;
-      end
-      if (out_pop) begin
-        read_index <= !read_index;
-      end
-      in_ready <= enable && count_next != 2'd2;
+      out_valid <= head_valid_next;
+      tail_valid <= tail_valid_next;
+      in_ready <= enable && !(head_valid_next && tail_valid_next);
     end
   end
-
-  assign out_valid = count != 2'd0;
-  assign out_data = entry[read_index];
 
 endmodule

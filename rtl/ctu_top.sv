@@ -435,7 +435,7 @@ module ctu_top (
     logic         release_valid;
     logic         completion_valid;
     logic         ordered_valid;
-    logic         ordered_passed;
+    logic         ordered_bid;
     logic         ordered_error;
     logic         uio_valid;
     logic [7:0]   ring_counter_next;
@@ -477,7 +477,7 @@ module ctu_top (
       .completion_pop         (fixed_grant[p][0]),
       .ordered_valid          (ordered_valid),
       .ordered_hdr            (ordered_hdr[p]),
-      .ordered_passed         (ordered_passed),
+      .ordered_bid            (ordered_bid),
       .ordered_error          (ordered_error),
       .ordered_pop            (fixed_grant[p][1] || flex_grant[p][2]),
       .uio_valid              (uio_valid),
@@ -568,7 +568,7 @@ module ctu_top (
     assign timeout_grant[p] = fixed_grant[p][2] && !error_valid;
 
     // offers: fixed sources completion, ordered, error, sweep; flexible sources UIO, posted, refused ordered
-    assign fixed_valid[p] = {sweep_valid, error_valid || timeout_valid[p], ordered_valid && !ordered_error && ordered_passed && ring_free, completion_valid};
+    assign fixed_valid[p] = {sweep_valid, error_valid || timeout_valid[p], ordered_valid && ordered_bid && ring_free, completion_valid};
     assign fixed_bank[p][0] = 4'd1 << completion_hdr[p][41:40];
     assign fixed_bank[p][1] = 4'd1 << ring_counter[p][1:0];
     assign fixed_bank[p][2] = 4'd1 << error_bank;
