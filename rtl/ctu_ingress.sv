@@ -100,18 +100,18 @@ module ctu_ingress (
   logic       window_open;
 
   // dispatch to the posted queue and the class FIFOs
-  logic       posted_drop;
-  logic       ordered_push;
-  logic       uio_push;
-  logic [1:0] ordered_count;
-  logic [1:0] uio_count;
+  logic posted_drop;
+  logic ordered_push;
+  logic uio_push;
+  logic ordered_full;
+  logic uio_full;
 
   assign posted_write_valid = request_valid && head_posted && !fenced;
   assign posted_write_data = request_head[127:0];
   assign posted_write_snapshot = issue_count;
   assign posted_drop = request_valid && head_posted && fenced;
-  assign ordered_push = request_valid && head_ordered && ordered_count != 2'd2;
-  assign uio_push = request_valid && (head_uio_read || (head_uio_write && window_open)) && uio_count != 2'd2;
+  assign ordered_push = request_valid && head_ordered && !ordered_full;
+  assign uio_push = request_valid && (head_uio_read || (head_uio_write && window_open)) && !uio_full;
   assign request_pop = posted_write_done || posted_drop || ordered_push || uio_push;
 
   // the window is formed for both outcomes of this cycle's UIO write before the accept picks one
@@ -133,102 +133,113 @@ module ctu_ingress (
     end
   end
 
-  // ordered FIFO
-  logic       ordered_write_index;
-  logic       ordered_read_index;
-  logic [6:0] ordered_pointer [2];
-  logic [1:0] ordered_passed_flag;
-  logic [1:0] ordered_error_flag;
-  logic [1:0] ordered_bid_flag;
+  // ordered FIFO, with its flags in head and tail registers that move like the entries
+  logic       ordered_head_load;
+  logic       ordered_tail_load;
+  logic [6:0] ordered_head_pointer;
+  logic [6:0] ordered_tail_pointer;
+  logic       ordered_head_passed;
+  logic       ordered_tail_passed;
+  logic       ordered_head_error;
+  logic       ordered_tail_error;
+  logic       push_passed;
 
   ctu_pair_fifo #(
     .WIDTH (128)
   ) u_ordered (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .push        (ordered_push),
-    .push_data   (request_head[127:0]),
-    .pop         (ordered_pop),
-    .out_valid   (ordered_valid),
-    .out_data    (ordered_hdr),
-    .count       (ordered_count),
-    .write_index (ordered_write_index),
-    .read_index  (ordered_read_index)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (ordered_push),
+    .push_data  (request_head[127:0]),
+    .pop        (ordered_pop),
+    .out_valid  (ordered_valid),
+    .out_data   (ordered_hdr),
+    .tail_valid (ordered_full)
   );
 
   // an ordered entry bids once every posted write accepted before it has been granted
-  for (genvar e = 0; e < 2; e++) begin : g_ordered_flag
-    logic entry_push;
+  assign ordered_head_load = ordered_pop || !ordered_valid;
+  assign ordered_tail_load = ordered_push && ordered_valid && !ordered_pop;
+  assign push_passed = fenced || posted_grant_pointer == posted_write_pointer;
 
-    assign entry_push = ordered_push && ordered_write_index == 1'(e);
-
-    always_ff @(posedge clk) begin
-      if (entry_push) begin
-        ordered_pointer[e] <= posted_write_pointer;
-      end
+  always_ff @(posedge clk) begin
+    if (ordered_head_load) begin
+      ordered_head_pointer <= ordered_full ? ordered_tail_pointer : posted_write_pointer;
     end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        ordered_passed_flag[e] <= 1'b0;
-        ordered_error_flag[e] <= 1'b0;
-      end else if (entry_push) begin
-        ordered_passed_flag[e] <= fenced || posted_grant_pointer == posted_write_pointer;
-        ordered_error_flag[e] <= fenced;
-      end else begin
-        ordered_passed_flag[e] <= ordered_passed_flag[e] || fenced || posted_grant_pointer == ordered_pointer[e];
-      end
+    if (ordered_tail_load) begin
+      ordered_tail_pointer <= posted_write_pointer;
     end
-
-    assign ordered_bid_flag[e] = ordered_passed_flag[e] && !ordered_error_flag[e];
   end
 
-  assign ordered_bid = ordered_bid_flag[ordered_read_index] && !fenced;
-  assign ordered_error = ordered_error_flag[ordered_read_index] || fenced;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ordered_head_passed <= 1'b0;
+      ordered_tail_passed <= 1'b0;
+      ordered_head_error <= 1'b0;
+      ordered_tail_error <= 1'b0;
+    end else begin
+      if (ordered_head_load) begin
+        ordered_head_passed <= ordered_full ? ordered_tail_passed || fenced || posted_grant_pointer == ordered_tail_pointer : push_passed;
+        ordered_head_error <= ordered_full ? ordered_tail_error : fenced;
+      end else begin
+        ordered_head_passed <= ordered_head_passed || fenced || posted_grant_pointer == ordered_head_pointer;
+      end
+      if (ordered_tail_load) begin
+        ordered_tail_passed <= push_passed;
+        ordered_tail_error <= fenced;
+      end else begin
+        ordered_tail_passed <= ordered_tail_passed || fenced || posted_grant_pointer == ordered_tail_pointer;
+      end
+    end
+  end
+
+  assign ordered_bid = ordered_head_passed && !ordered_head_error && !fenced;
+  assign ordered_error = ordered_head_error || fenced;
 
   // UIO FIFO
-  logic       uio_write_index;
-  logic       uio_read_index;
-  logic [1:0] uio_entry_valid;
-  logic [1:0] uio_write_flag;
-  logic [1:0] uio_error_flag;
-  logic [1:0] uio_write_queued;
+  logic uio_head_load;
+  logic uio_tail_load;
+  logic uio_head_error;
+  logic uio_tail_error;
+  logic uio_tail_write;
 
   ctu_pair_fifo #(
     .WIDTH (137)
   ) u_uio (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .push        (uio_push),
-    .push_data   ({head_uio_write, issue_count[7:0], request_head[127:0]}),
-    .pop         (uio_pop),
-    .out_valid   (uio_valid),
-    .out_data    ({uio_write, uio_seq, uio_hdr}),
-    .count       (uio_count),
-    .write_index (uio_write_index),
-    .read_index  (uio_read_index)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (uio_push),
+    .push_data  ({head_uio_write, issue_count[7:0], request_head[127:0]}),
+    .pop        (uio_pop),
+    .out_valid  (uio_valid),
+    .out_data   ({uio_write, uio_seq, uio_hdr}),
+    .tail_valid (uio_full)
   );
 
-  for (genvar e = 0; e < 2; e++) begin : g_uio_flag
-    assign uio_entry_valid[e] = uio_count == 2'd2 || (uio_count == 2'd1 && uio_read_index == 1'(e));
+  assign uio_head_load = uio_pop || !uio_valid;
+  assign uio_tail_load = uio_push && uio_valid && !uio_pop;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        uio_write_flag[e] <= 1'b0;
-        uio_error_flag[e] <= 1'b0;
-      end else if (uio_push && uio_write_index == 1'(e)) begin
-        uio_write_flag[e] <= head_uio_write;
-        uio_error_flag[e] <= fenced;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      uio_head_error <= 1'b0;
+      uio_tail_error <= 1'b0;
+      uio_tail_write <= 1'b0;
+    end else begin
+      if (uio_head_load) begin
+        uio_head_error <= uio_full ? uio_tail_error : fenced;
+      end
+      if (uio_tail_load) begin
+        uio_tail_error <= fenced;
+        uio_tail_write <= head_uio_write;
       end
     end
   end
 
-  assign uio_error = uio_error_flag[uio_read_index] || fenced;
+  assign uio_error = uio_head_error || fenced;
 
   // UIO writes still queued here have sequence numbers but no tag yet
-  assign uio_write_queued = uio_entry_valid & uio_write_flag;
-  assign issue_settled = issue_count - 9'(uio_write_queued[0]) - 9'(uio_write_queued[1]);
+  assign issue_settled = issue_count - 9'(uio_valid && uio_write) - 9'(uio_full && uio_tail_write);
 
 endmodule

@@ -9,49 +9,49 @@ module ctu_pair_fifo #(
   input  logic             pop,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
-  output logic [1:0]       count,
-  output logic             write_index,
-  output logic             read_index
+  output logic             tail_valid
 );
 
-  logic [WIDTH-1:0] entry [2];
+  // head and tail registers; the tail moves to the head on a pop
+  logic [WIDTH-1:0] tail_data;
+  logic             head_load;
+  logic             tail_load;
+  logic             head_clk;
+  logic             tail_clk;
 
-  for (genvar e = 0; e < 2; e++) begin : g_entry
-    logic entry_clk;
+  assign head_load = pop || !out_valid;
+  assign tail_load = push && out_valid && !pop;
 
-    ctu_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (push && write_index == 1'(e)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
+  ctu_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
 
-    logic [WIDTH-1:0] value;
+  always_ff @(posedge head_clk) begin
+    out_data <= tail_valid ? tail_data : push_data;
+  end
 
-    always_ff @(posedge entry_clk) begin
-      value <= push_data;
-    end
+  ctu_clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (tail_load),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
 
-    assign entry[e] = value;
+  always_ff @(posedge tail_clk) begin
+    tail_data <= push_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 2'd0;
-      write_index <= 1'b0;
-      read_index <= 1'b0;
+      out_valid <= 1'b0;
+      tail_valid <= 1'b0;
     end else begin
-      count <= pop ? count + 2'(push) - 2'd1 : count + 2'(push);
-      if (push) begin
-        write_index <= !write_index;
-      end
-      if (pop) begin
-        read_index <= !read_index;
-      end
+      out_valid <= head_load ? tail_valid || push : 1'b1;
+      tail_valid <= tail_valid ? !pop : tail_load;
     end
   end
-
-  assign out_valid = count != 2'd0;
-  assign out_data = entry[read_index];
 
 endmodule

@@ -78,7 +78,6 @@ module ctu_posted_queue (
   end
 
   assign nonempty = write_pointer != grant_pointer;
-  assign oldest_snapshot = snapshot[grant_pointer[5:0]];
 
   // read side: the first word waits in a register, the second is read again each cycle until it is taken
   stage_t      stage;
@@ -93,7 +92,10 @@ module ctu_posted_queue (
   logic [6:0]  ram_read_address;
   logic [63:0] ram_read_data;
   logic [63:0] first_word;
-  logic [8:0]  retire_gap;
+  logic [8:0]  staged_snapshot;
+  logic [8:0]  release_snapshot;
+  logic [8:0]  staged_gap;
+  logic [8:0]  release_gap;
 
   assign fetch_second = release_retired || !release_loaded;
   assign load_release = stage == STAGE_SECOND && !release_loaded;
@@ -152,8 +154,21 @@ module ctu_posted_queue (
     release_hdr <= {ram_read_data, first_word};
   end
 
+  // snapshot of the entry being staged, and of the one in the release register; with the register empty the staged
+  // entry is the oldest queued, so no mux sits in front of the retire decision
+  always_ff @(posedge clk) begin
+    staged_snapshot <= snapshot[read_pointer[5:0]];
+  end
+
+  always_ff @(posedge release_clk) begin
+    release_snapshot <= staged_snapshot;
+  end
+
+  assign oldest_snapshot = release_loaded ? release_snapshot : staged_snapshot;
+
   // retire decision: every UIO write that the port accepted earlier has completed
-  assign retire_gap = completion_count - oldest_snapshot;
+  assign staged_gap = completion_count - staged_snapshot;
+  assign release_gap = completion_count - release_snapshot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,7 +187,7 @@ module ctu_posted_queue (
         grant_pointer <= grant_pointer + 7'd1;
       end
       release_loaded <= load_release || (release_loaded && !release_grant);
-      release_retired <= (load_release || release_loaded) && retire_gap < 9'd256;
+      release_retired <= load_release ? staged_gap < 9'd256 : release_loaded && release_gap < 9'd256;
     end
   end
 
