@@ -1009,19 +1009,22 @@ module ctu_tb;
       end
       foreach (full[i])
         wait_state(full[i], REQUEST_ISSUED, 1500, "1000 UIO requests outstanding at once");
-      link_down(1);
-      foreach (full[i]) begin
-        if (full[i].port == 1)
-          wait_ended(full[i], END_ERROR, 1500, "UIO tags swept from a full unit");
-      end
-      fabric.forget_port(1);
-      foreach (full[i]) begin
-        if (full[i].port != 1 && full[i].state != REQUEST_ISSUED)
-          model.fail($sformatf("%s of an open port ended while port 1 was swept", full[i].describe()));
+      for (int q = 1; q < 4; q++) begin
+        link_down(q);
+        foreach (full[i]) begin
+          if (full[i].port == q)
+            wait_ended(full[i], END_ERROR, 1500, "UIO tags swept from a full unit");
+        end
+        fabric.forget_port(q);
+        foreach (full[i]) begin
+          if ((full[i].port > q || full[i].port == 0) && full[i].state != REQUEST_ISSUED)
+            model.fail($sformatf("%s of an open port ended while port %0d was swept", full[i].describe(), q));
+        end
       end
       fabric.release_all(1, 30);
       drain(3000, "full unit");
-      link_restore(1);
+      for (int q = 1; q < 4; q++)
+        link_restore(q);
     end
     check_counters("link down");
   endtask
@@ -1080,6 +1083,23 @@ module ctu_tb;
     drain(3000, "timeouts");
     for (int p = 0; p < 4; p++)
       request_gap[p] = 0;
+
+    // UIO tags of every bank time out, twice over
+    for (int round = 0; round < 2; round++) begin
+      ctu_request mass[$];
+      for (int i = 0; i < 800 - 200 * round; i++) begin
+        mass.push_back(send(i % 4, KIND_UIO_READ, ANSWER_NEVER));
+        mass[i].carries_data = 0;
+      end
+      foreach (mass[i])
+        wait_ended(mass[i], END_ERROR, 3 * period + 2 * queueing, "UIO tags of every bank");
+      foreach (mass[i]) begin
+        if (mass[i].end_cycle - mass[i].issue_cycle > 3 * period + 2 * queueing)
+          model.fail($sformatf("%s timed out %0d cycles after its issue", mass[i].describe(),
+                               mass[i].end_cycle - mass[i].issue_cycle));
+      end
+      drain(1000, "UIO tags of every bank");
+    end
 
     // late completions racing queued timeouts, and new owners of the freed tags
     for (int i = 0; i < 48; i++) begin
@@ -1300,11 +1320,13 @@ module ctu_tb;
       end
       foreach (many[i])
         wait_state(many[i], REQUEST_ISSUED, 1500, "900 UIO requests outstanding");
-      for (int i = 0; i < 60; i++) begin
-        ctu_request victim = many[random.range(0, many.size() - 1)];
-        void'(inject((victim.port + random.range(1, 3)) % 4, victim.tag));
+      foreach (many[i])
+        void'(inject((many[i].port + random.range(1, 3)) % 4, many[i].tag));
+      for (int t = 0; t < 1024; t++) begin
+        if (!model.tag_owner.exists(32'h400 + t))
+          void'(inject(random.range(0, 3), 14'(32'h400 + t)));
       end
-      cycles(100);
+      cycles(400);
       fabric.release_all(1, 30);
       foreach (many[i])
         wait_ended(many[i], END_COMPLETION, 1500, "owner of a tag after wrong-port completions");
