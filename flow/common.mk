@@ -3,6 +3,9 @@ CTU_SCRIPTS := $(CTU_ROOT)/flow/scripts
 
 export PLATFORM = asap7
 
+# the bank's own RTL, which the top sees only through the bank's views
+CTU_BANK_RTL = ctu_bank.sv ctu_bank_first.sv ctu_bank_tags.sv ctu_ecc_decode.sv ctu_ecc_encode.sv ctu_tag_ram.sv
+
 # synthesis
 # LVT comes first, so flops, clock buffers, ties and fill are LVT; ABC then picks
 # the fastest threshold gate by gate, and the SLVT share is measured after repair

@@ -45,3 +45,12 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
      -
      - 4,895 (55.5%)
      - 26,323
+   * - `04 <04_top_synth.rst>`_
+     - ``ctu_top``
+     - synthesis
+     -
+     -
+     -
+     -
+     - 9,132 beside the banks and SRAMs
+     - 64,450

@@ -111,6 +111,9 @@ foreach macro $macros {
     }
   }
   foreach inst $cells {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
     set c [$inst getBBox]
     if {[$c xMin] < $xh && [$c xMax] > $xl && [$c yMin] < $yh && [$c yMax] > $yl} {
       lappend intruders [$inst getName]
@@ -131,6 +134,24 @@ if {$level eq "ctu_bank"} {
     check sram_north_edge $north "SRAM tops within a row of the core's north edge"
     check sram_facing [expr {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"}] \
       "west [$west getName] [$west getOrient], east [$east getName] [$east getOrient]"
+  }
+}
+
+# top: the banks of a row stand at most 12 um apart
+if {$level eq "ctu_top"} {
+  set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+    [lmap macro $macros {expr {[[$macro getMaster] getName] eq "ctu_bank" ? $macro : [continue]}}]]
+  check bank_count [expr {[llength $banks] == 4}] "[llength $banks] banks"
+  foreach a $banks {
+    foreach b $banks {
+      set ba [$a getBBox]
+      set bb [$b getBBox]
+      if {$a eq $b || [$ba xMax] > [$bb xMin] || [$ba yMin] >= [$bb yMax] || [$bb yMin] >= [$ba yMax]} {
+        continue
+      }
+      set gap [um [expr {[$bb xMin] - [$ba xMax]}]]
+      check "channel [$a getName] [$b getName]" [expr {$gap <= 12.0}] [format "%.2f um, limit 12 um" $gap]
+    }
   }
 }
 

@@ -1,8 +1,7 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 export DESIGN_NAME = ctu_bank
-export VERILOG_FILES = $(addprefix $(CTU_ROOT)/rtl/, \
-  ctu_bank.sv ctu_bank_first.sv ctu_bank_tags.sv ctu_ecc_decode.sv ctu_ecc_encode.sv ctu_tag_ram.sv)
+export VERILOG_FILES = $(addprefix $(CTU_ROOT)/rtl/,$(CTU_BANK_RTL))
 export SDC_FILE = $(CTU_ROOT)/constraints/ctu_bank.sdc
 export CTU_SDC_FILE = $(SDC_FILE)
 
@@ -16,12 +15,13 @@ export CTU_FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
 export SCAN_CHAINS = clk {0 1 2 3}
 
 # floorplan
-# 1,850 sites by 327 rows at the specification's aspect of 0.88: the first
-# synthesis gave 2,886 um2 of cells, 3,129 with scan, so 53% needs about 8,820 um2;
-# a row's height is left at the south and north edges, so that the outer rails
-# keep their vias inside the die
-export DIE_AREA = 0 0 99.9 88.83
-export CORE_AREA = 0 0.27 99.9 88.56
+# 1,963 sites by 308 rows, about 8,815 um2: the first synthesis gave 2,886 um2
+# of cells, 3,129 with scan, so 53% needs about 8,820 um2; the width is the least
+# die of the top at an aspect of 1.3 with the band 40% full of the top's first
+# synthesis; a row's height is left at the south and north edges, so that the
+# outer rails keep their vias inside the die
+export DIE_AREA = 0 0 106.002 83.70
+export CORE_AREA = 0 0.27 106.002 83.43
 export MACRO_PLACEMENT_TCL = $(CTU_ROOT)/flow/ctu_bank/macros.tcl
 export PDN_TCL = $(CTU_ROOT)/flow/ctu_bank/pdn.tcl
 export POST_PDN_TCL = $(CTU_ROOT)/flow/ctu_bank/pins.tcl

@@ -47,3 +47,13 @@ if {[llength $unscanned]} {
   utl::error FLW 901 "flops left without scan: [join [lrange $unscanned 0 9] {, }]"
 }
 utl::info FLW 902 "scan swap: $swapped flops to SDFH, [llength $kept] reset synchronizer flops kept"
+
+# exceptions that named the replaced flops lost them with the old instances: they
+# are dropped and the SDC read again, which names the scan flops instead
+foreach clock [all_clocks] {
+  unset_path_exceptions -from $clock
+  unset_path_exceptions -to $clock
+  unset_path_exceptions -hold -from $clock
+  unset_path_exceptions -hold -to $clock
+}
+read_sdc $::env(CTU_SDC_FILE)

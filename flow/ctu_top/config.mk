@@ -1,0 +1,33 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = ctu_top
+export VERILOG_FILES = $(filter-out $(addprefix $(CTU_ROOT)/rtl/,$(CTU_BANK_RTL)),$(sort $(wildcard $(CTU_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(CTU_ROOT)/constraints/ctu_top.sdc
+export CTU_SDC_FILE = $(SDC_FILE)
+
+# queue SRAMs and the four banks, by the views written from the bank's database
+CTU_BANK_VIEWS = $(CTU_ROOT)/build/flow/ctu_bank/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(CTU_BANK_VIEWS)/ctu_bank.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(CTU_BANK_VIEWS)/ctu_bank_slow.lib
+export CTU_SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(CTU_BANK_VIEWS)/ctu_bank_slow.lib
+export CTU_FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(CTU_BANK_VIEWS)/ctu_bank_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# scan chains by clock and scan port bit; chains 0 to 15 pass through the banks
+export SCAN_CHAINS = clk {16 17 18 19 20 21 22} pclk {23}
+
+# floorplan
+# two banks of 106.0 um and the 10 um channel, with 2 um to each edge, and 1.3
+# times as tall; the band between the bank rows is 122.4 um
+export DIE_AREA = 0 0 225.99 293.76
+export CORE_AREA = 0 0.27 225.99 293.49
+export MACRO_PLACEMENT_TCL = $(CTU_ROOT)/flow/ctu_top/macros.tcl
+export PDN_TCL = $(CTU_ROOT)/flow/ctu_top/pdn.tcl
+export POST_PDN_TCL = $(CTU_ROOT)/flow/ctu_top/pins.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,121 @@
+# pin rows along an edge of the die: each pin takes the first free track slot of
+# its layer at or after its even share of the span, two tracks past the last pin
+# of that layer; the layers of a row alternate pin by pin
+
+proc bus_order {a b} {
+  regexp {^([^\[]*)(?:\[(\d+)\])?$} $a -> name_a bit_a
+  regexp {^([^\[]*)(?:\[(\d+)\])?$} $b -> name_b bit_b
+  set order [string compare $name_a $name_b]
+  if {$order != 0} {
+    return $order
+  }
+  return [expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}]
+}
+
+# track positions of a layer along an edge, one pitch clear of every supply wire
+# that comes within the pin depth of that edge
+proc free_slots {layer_name side depth} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set pitch [$layer getPitch]
+  set die [$block getDieArea]
+  set across [expr {$side in {south north}}]
+  set blocked {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $layer} {
+          continue
+        }
+        switch $side {
+          south { set near [expr {[$wire yMin] < [$die yMin] + $depth}] }
+          north { set near [expr {[$wire yMax] > [$die yMax] - $depth}] }
+          west { set near [expr {[$wire xMin] < [$die xMin] + $depth}] }
+          east { set near [expr {[$wire xMax] > [$die xMax] - $depth}] }
+        }
+        if {!$near} {
+          continue
+        }
+        if {$across} {
+          lappend blocked [list [expr {[$wire xMin] - $pitch}] [expr {[$wire xMax] + $pitch}]]
+        } else {
+          lappend blocked [list [expr {[$wire yMin] - $pitch}] [expr {[$wire yMax] + $pitch}]]
+        }
+      }
+    }
+  }
+  set grid [$block findTrackGrid $layer]
+  set tracks [expr {$across ? [$grid getGridX] : [$grid getGridY]}]
+  set slots {}
+  foreach position $tracks {
+    set clear 1
+    foreach range $blocked {
+      if {$position > [lindex $range 0] && $position < [lindex $range 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend slots $position
+    }
+  }
+  return $slots
+}
+
+# names in the given order along the edge from one position to another, in um;
+# west and east rows run south to north, south and north rows west to east
+proc place_pin_row {names side from to layers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set depth [expr {int(0.4 * $dbu)}]
+  foreach layer $layers {
+    set slots($layer) [free_slots $layer $side $depth]
+    set last($layer) -1000000000
+    set pitch($layer) [[[ord::get_db_tech] findLayer $layer] getPitch]
+    set width($layer) [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
+  }
+  set step [expr {($to - $from) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set ideal [expr {int(($from + ($index + 0.5) * $step) * $dbu)}]
+    set floor [expr {max($ideal, $last($layer) + 2 * $pitch($layer))}]
+    set position ""
+    foreach slot $slots($layer) {
+      if {$slot >= $floor} {
+        set position $slot
+        break
+      }
+    }
+    if {$position eq ""} {
+      utl::error FLW 932 "no free $layer slot on the $side edge for $name"
+    }
+    set last($layer) $position
+    set along [expr {$position / double($dbu)}]
+    switch $side {
+      south { set location [list $along [expr {[$die yMin] / double($dbu)}]] }
+      north { set location [list $along [expr {[$die yMax] / double($dbu)}]] }
+      west { set location [list [expr {[$die xMin] / double($dbu)}] $along] }
+      east { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
+    }
+    set size [expr {$side in {south north} ? [list $width($layer) 0.4] : [list 0.4 $width($layer)]}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+
+# the free slot of a layer nearest a position along an edge, in um
+proc nearest_slot {layer side position} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set nearest ""
+  foreach slot [free_slots $layer $side [expr {int(0.4 * $dbu)}]] {
+    if {$nearest eq "" || abs($slot - $position * $dbu) < abs($nearest - $position * $dbu)} {
+      set nearest $slot
+    }
+  }
+  return [expr {$nearest / double($dbu)}]
+}
