@@ -82,7 +82,7 @@ module ctu_posted_queue (
   // read side: the first word waits in a register, the second is read again each cycle until it is taken
   stage_t      stage;
   logic [6:0]  read_pointer;
-  logic [6:0]  read_pointer_next;
+  logic [6:0]  read_pointer_plus;
   logic        release_loaded;
   logic        release_retired;
   logic        fetch_second;
@@ -99,15 +99,15 @@ module ctu_posted_queue (
 
   assign fetch_second = release_retired || !release_loaded;
   assign load_release = stage == STAGE_SECOND && !release_loaded;
-  assign read_pointer_next = read_pointer + 7'(load_release);
-  assign fetch_next = (stage == STAGE_IDLE || load_release) && read_pointer_next != write_pointer;
+  assign read_pointer_plus = read_pointer + 7'd1;
+  assign fetch_next = load_release ? read_pointer_plus != write_pointer : stage == STAGE_IDLE && read_pointer != write_pointer;
 
   always_comb begin
     read_enable = 1'b0;
     ram_read_address = {read_pointer[5:0], 1'b1};
     if (fetch_next) begin
       read_enable = 1'b1;
-      ram_read_address = {read_pointer_next[5:0], 1'b0};
+      ram_read_address = {load_release ? read_pointer_plus[5:0] : read_pointer[5:0], 1'b0};
     end else if (stage != STAGE_IDLE && !load_release && fetch_second) begin
       read_enable = 1'b1;
     end
@@ -182,7 +182,9 @@ module ctu_posted_queue (
       release_loaded <= 1'b0;
       release_retired <= 1'b0;
     end else begin
-      read_pointer <= read_pointer_next;
+      if (load_release) begin
+        read_pointer <= read_pointer_plus;
+      end
       if (release_grant) begin
         grant_pointer <= grant_pointer + 7'd1;
       end
