@@ -1320,13 +1320,21 @@ module ctu_tb;
       end
       foreach (many[i])
         wait_state(many[i], REQUEST_ISSUED, 1500, "900 UIO requests outstanding");
-      foreach (many[i])
-        void'(inject((many[i].port + random.range(1, 3)) % 4, many[i].tag));
-      for (int t = 0; t < 1024; t++) begin
-        if (!model.tag_owner.exists(32'h400 + t))
-          void'(inject(random.range(0, 3), 14'(32'h400 + t)));
+      foreach (many[i]) begin
+        for (int p = 0; p < 4; p++) begin
+          if (p != many[i].port)
+            void'(inject(p, many[i].tag));
+        end
       end
-      cycles(400);
+      for (int t = 0; t < 1024; t++) begin
+        if (!model.tag_owner.exists(32'h400 + t)) begin
+          for (int p = 0; p < 4; p++)
+            void'(inject(p, 14'(32'h400 + t)));
+        end
+      end
+      while (!fabric.idle())
+        @(posedge clk);
+      cycles(20);
       fabric.release_all(1, 30);
       foreach (many[i])
         wait_ended(many[i], END_COMPLETION, 1500, "owner of a tag after wrong-port completions");
