@@ -102,8 +102,8 @@ module ctu_allocator (
   end
 
   // pass 2: the k-th requesting port in rotated order takes the k-th free bank, banks with free UIO tags first.
-  // Only ports without a pass-1 request take part, so pass 2 does not wait for the pass-1 arbiters; a port that loses
-  // in pass 1 withholds its fixed item next cycle and is served here then.
+  // only ports without a pass-1 request take part, so pass 2 does not wait for the pass-1 arbiters, and a port that
+  // loses in pass 1 withholds its fixed item in the next cycle and is served here then
   logic [3:0]      flex_request;
   logic [3:0][1:0] port_rank;
   logic [3:0][1:0] bank_rank;

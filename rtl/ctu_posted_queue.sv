@@ -79,7 +79,8 @@ module ctu_posted_queue (
 
   assign nonempty = write_pointer != grant_pointer;
 
-  // read side: the first word waits in a register, the second is read again each cycle until it is taken
+  // read side: the first word waits in a register, and the second is read again each cycle while the release
+  // register is empty or retired, so it is on the macro output in the cycle after a grant
   stage_t      stage;
   logic [6:0]  read_pointer;
   logic [6:0]  read_pointer_plus;
