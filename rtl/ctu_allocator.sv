@@ -67,7 +67,7 @@ module ctu_allocator (
 
   for (genvar p = 0; p < 4; p++) begin : g_offer
     assign fixed_select[p] = first_from(fixed_valid[p], fixed_pointer[p]);
-    assign fixed_offer[p] = fixed_valid[p] != 4'd0 && has_credit[p] && !withhold[p];
+    assign fixed_offer[p] = fixed_valid[p] != 4'd0 && has_credit[p] && !(withhold[p] && flex_offer[p]);
 
     always_comb begin
       fixed_target[p] = 4'd0;
@@ -147,7 +147,8 @@ module ctu_allocator (
     end
   end
 
-  // pointers, and a port whose flexible item lost withholds its fixed item next cycle
+  // pointers; after a fixed grant or a lost flexible item the port withholds its fixed item for one cycle while it has
+  // a flexible one, and never twice running, so the kinds alternate and a stuck UIO request cannot hold completions
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fixed_pointer <= '0;
@@ -157,7 +158,7 @@ module ctu_allocator (
       withhold <= 4'd0;
     end else begin
       rotation <= rotation + 2'd1;
-      withhold <= flex_offer & ~flex_won;
+      withhold <= ~(withhold & flex_offer) & (fixed_won | (flex_offer & ~flex_won));
       for (int p = 0; p < 4; p++) begin
         if (fixed_won[p]) begin
           fixed_pointer[p] <= encode(fixed_select[p]) + 2'd1;

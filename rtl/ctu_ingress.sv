@@ -21,6 +21,7 @@ module ctu_ingress (
   input  logic         posted_write_done,
   input  logic [6:0]   posted_write_pointer,
   input  logic [6:0]   posted_grant_pointer,
+  input  logic         posted_release,
   input  logic         posted_nonempty,
   input  logic [8:0]   posted_oldest_snapshot,
 
@@ -42,7 +43,8 @@ module ctu_ingress (
   input  logic         uio_pop
 );
 
-  // stream buffers
+  // stream buffers; the request stream also stops while one more UIO write would leave its windows
+  logic         request_enable;
   logic         request_pop;
   logic         request_valid;
   logic [130:0] request_head;
@@ -53,7 +55,7 @@ module ctu_ingress (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .enable    (configured),
+    .enable    (request_enable),
     .in_valid  (req_valid),
     .in_data   (req_hdr),
     .in_ready  (req_ready),
@@ -90,14 +92,32 @@ module ctu_ingress (
   assign head_uio_write = head_class == 3'd3;
   assign head_ordered = !head_posted && !head_uio_read && !head_uio_write;
 
-  // UIO-write windows, registered: the completion count and the oldest snapshot only grow, so the stale values are safe
-  logic [8:0] issue_count;
-  logic [8:0] issue_count_plus;
+  // UIO-write windows, checked where the write is accepted on reqP; the ready is a register, so it closes as soon as
+  // the next UIO write could break a window, whatever the class of the next header
+  logic [8:0] accepted_count;
   logic [8:0] outstanding_gap;
   logic [8:0] snapshot_gap;
   logic       window_kept;
   logic       window_taken;
-  logic       window_open;
+  logic       uio_write_accepted;
+
+  assign uio_write_accepted = req_valid && req_ready && req_hdr[130:128] == 3'd3;
+  assign outstanding_gap = accepted_count - completion_count;
+  assign snapshot_gap = accepted_count - posted_oldest_snapshot;
+  assign window_kept = outstanding_gap < 9'd256 && !(posted_nonempty && snapshot_gap >= 9'd255);
+  assign window_taken = outstanding_gap < 9'd255 && !(posted_nonempty && snapshot_gap >= 9'd254);
+  assign request_enable = configured && (uio_write_accepted ? window_taken : window_kept);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_count <= 9'd0;
+    end else if (uio_write_accepted) begin
+      accepted_count <= accepted_count + 9'd1;
+    end
+  end
+
+  // sequence numbers and snapshots count the UIO writes dispatched so far, which in stream order are the ones accepted
+  logic [8:0] issue_count;
 
   // dispatch to the posted queue and the class FIFOs
   logic posted_drop;
@@ -111,25 +131,14 @@ module ctu_ingress (
   assign posted_write_snapshot = issue_count;
   assign posted_drop = request_valid && head_posted && fenced;
   assign ordered_push = request_valid && head_ordered && !ordered_full;
-  assign uio_push = request_valid && (head_uio_read || (head_uio_write && window_open)) && !uio_full;
+  assign uio_push = request_valid && (head_uio_read || head_uio_write) && !uio_full;
   assign request_pop = posted_write_done || posted_drop || ordered_push || uio_push;
-
-  // the window is formed for both outcomes of this cycle's UIO write before the accept picks one
-  assign issue_count_plus = issue_count + 9'd1;
-  assign outstanding_gap = issue_count - completion_count;
-  assign snapshot_gap = issue_count - posted_oldest_snapshot;
-  assign window_kept = outstanding_gap < 9'd256 && !(posted_nonempty && snapshot_gap >= 9'd255);
-  assign window_taken = outstanding_gap < 9'd255 && !(posted_nonempty && snapshot_gap >= 9'd254);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_count <= 9'd0;
-      window_open <= 1'b0;
     end else if (uio_push && head_uio_write) begin
-      issue_count <= issue_count_plus;
-      window_open <= window_taken;
-    end else begin
-      window_open <= window_kept;
+      issue_count <= issue_count + 9'd1;
     end
   end
 
@@ -143,6 +152,9 @@ module ctu_ingress (
   logic       ordered_head_error;
   logic       ordered_tail_error;
   logic       push_passed;
+  logic [6:0] grant_pointer_plus;
+  logic       head_passed_now;
+  logic       tail_passed_now;
 
   ctu_pair_fifo #(
     .WIDTH (128)
@@ -161,7 +173,11 @@ module ctu_ingress (
   // an ordered entry bids once every posted write accepted before it has been granted
   assign ordered_head_load = ordered_pop || !ordered_valid;
   assign ordered_tail_load = ordered_push && ordered_valid && !ordered_pop;
-  assign push_passed = fenced || posted_grant_pointer == posted_write_pointer;
+  // a grant of the last earlier posted write in this cycle counts at once, so the read can take the next free slot
+  assign grant_pointer_plus = posted_grant_pointer + 7'd1;
+  assign push_passed = fenced || posted_grant_pointer == posted_write_pointer || (posted_release && grant_pointer_plus == posted_write_pointer);
+  assign head_passed_now = fenced || posted_grant_pointer == ordered_head_pointer || (posted_release && grant_pointer_plus == ordered_head_pointer);
+  assign tail_passed_now = fenced || posted_grant_pointer == ordered_tail_pointer || (posted_release && grant_pointer_plus == ordered_tail_pointer);
 
   always_ff @(posedge clk) begin
     if (ordered_head_load) begin
@@ -180,16 +196,16 @@ module ctu_ingress (
       ordered_tail_error <= 1'b0;
     end else begin
       if (ordered_head_load) begin
-        ordered_head_passed <= ordered_full ? ordered_tail_passed || fenced || posted_grant_pointer == ordered_tail_pointer : push_passed;
+        ordered_head_passed <= ordered_full ? ordered_tail_passed || tail_passed_now : push_passed;
         ordered_head_error <= ordered_full ? ordered_tail_error : fenced;
       end else begin
-        ordered_head_passed <= ordered_head_passed || fenced || posted_grant_pointer == ordered_head_pointer;
+        ordered_head_passed <= ordered_head_passed || head_passed_now;
       end
       if (ordered_tail_load) begin
         ordered_tail_passed <= push_passed;
         ordered_tail_error <= fenced;
       end else begin
-        ordered_tail_passed <= ordered_tail_passed || fenced || posted_grant_pointer == ordered_tail_pointer;
+        ordered_tail_passed <= ordered_tail_passed || tail_passed_now;
       end
     end
   end

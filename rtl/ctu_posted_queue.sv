@@ -8,7 +8,7 @@ module ctu_posted_queue (
   input  logic [127:0] write_data,
   input  logic [8:0]   write_snapshot,
   output logic         write_done,
-  output logic [6:0]   write_pointer,
+  output logic [6:0]   accepted_pointer,
   output logic [6:0]   grant_pointer,
   output logic         nonempty,
   output logic [8:0]   oldest_snapshot,
@@ -26,32 +26,48 @@ module ctu_posted_queue (
     STAGE_SECOND
   } stage_t;
 
-  // write side, two words an entry
+  // write side: the first word is written at acceptance and the second from a register in the next cycle, so the
+  // request head moves on after one cycle and an ordered request behind it dispatches beside the second word
+  logic [6:0]  write_pointer;
   logic        full;
-  logic        write_half;
-  logic        write_enable;
+  logic        second_pending;
+  logic        entry_done;
+  logic [63:0] second_word;
+  logic [8:0]  second_snapshot;
+  logic        second_clk;
+  logic        ram_write_enable;
   logic [6:0]  ram_write_address;
   logic [63:0] ram_write_data;
 
   assign full = write_pointer - grant_pointer == 7'd64;
-  assign write_enable = write_valid && !full && !fenced;
-  assign write_done = write_enable && write_half;
-  assign ram_write_address = {write_pointer[5:0], write_half};
-  assign ram_write_data = write_half ? write_data[127:64] : write_data[63:0];
+  assign write_done = write_valid && !second_pending && !full && !fenced;
+  assign entry_done = second_pending && !fenced;
+  assign accepted_pointer = write_pointer + 7'(second_pending);
+  assign ram_write_enable = write_done || entry_done;
+  assign ram_write_address = {write_pointer[5:0], second_pending};
+  assign ram_write_data = second_pending ? second_word : write_data[63:0];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || fenced) begin
-      write_half <= 1'b0;
-    end else if (write_enable) begin
-      write_half <= !write_half;
-    end
+  ctu_clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (write_done),
+    .scan_en   (scan_en),
+    .gated_clk (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_word <= write_data[127:64];
+    second_snapshot <= write_snapshot;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      second_pending <= 1'b0;
       write_pointer <= 7'd0;
-    end else if (write_done) begin
-      write_pointer <= write_pointer + 7'd1;
+    end else begin
+      second_pending <= write_done;
+      if (entry_done) begin
+        write_pointer <= write_pointer + 7'd1;
+      end
     end
   end
 
@@ -63,7 +79,7 @@ module ctu_posted_queue (
 
     ctu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_done && write_pointer[5:0] == 6'(e)),
+      .enable    (entry_done && write_pointer[5:0] == 6'(e)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -71,7 +87,7 @@ module ctu_posted_queue (
     logic [8:0] value;
 
     always_ff @(posedge entry_clk) begin
-      value <= write_snapshot;
+      value <= second_snapshot;
     end
 
     assign snapshot[e] = value;
@@ -201,7 +217,7 @@ module ctu_posted_queue (
     .read_enable   (read_enable),
     .read_address  (ram_read_address),
     .read_data     (ram_read_data),
-    .write_enable  (write_enable),
+    .write_enable  (ram_write_enable),
     .write_address (ram_write_address),
     .write_data    (ram_write_data)
   );
