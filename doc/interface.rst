@@ -254,9 +254,10 @@ The unit keeps these orders on each port ``P``. Every other order between header
 5. Generated error completions of a fenced port's ordered requests leave in ring order.
 
 UIO requests pass posted writes, ordered requests and each other. A UIO write is numbered when it is
-accepted, so a posted write accepted in the same cycle or later waits for it. A port stops accepting UIO
-writes while 256 of its UIO writes are outstanding, or while 255 UIO writes have been accepted since the
-oldest posted write still queued on that port.
+accepted, so a posted write accepted in the same cycle or later waits for it. A port accepts no UIO write
+while 256 of its UIO writes are outstanding, or while 255 UIO writes have been accepted since the oldest
+posted write still queued on that port. The check is made at the ``reqP`` handshake, so while one more
+UIO write would break either limit ``reqP_ready`` is low for every class of request on that port.
 
 Throughput and latency
 ----------------------
@@ -339,7 +340,11 @@ The stored state of a tag is one 64-bit word.
    * - 63:57
      - SEC-DED check bits, a Hamming code on the 57 data bits with an overall parity bit
 
-A single-bit error is corrected and counted in ``ECC_CORRECTED``. An uncorrectable error drops the
+Data bit ``i`` of the word takes the ``i``-th position in 1 to 63 that is not a power of two. Check bit
+``j`` (word bit ``57 + j``, ``j`` from 0 to 5) is the parity of the data bits whose position has bit
+``j`` set, and word bit 63 makes the parity of all 64 bits even.
+
+A single-bit error is corrected and counted in ``ECC_CORRECTED``, once for each read that corrects it. An uncorrectable error drops the
 operation's result, is counted in ``ECC_UNCORRECTABLE``, frees the tag and fences the port that owns it.
 
 A write to ``ECC_INJECT`` arms one injection in one bank. The next allocation in that bank after the core
