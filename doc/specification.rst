@@ -303,25 +303,31 @@ flops (14,000 of 28,000), so its average is 0.5 x 0.365 + 0.5 x 0.0755 = 0.220 u
      - First synthesis
    * - bank cells
      - 22,000
-     -
+     - 23,450 (run 01), 25,590 after the bank's timing changes
    * - bank flops
      - 2,900
-     -
+     - 3,327 (run 01), 3,374 after them
    * - top cells
      - 28,000
-     -
+     - 64,450 (run 04), 66,362 after the top's timing changes
    * - top flops
      - 14,000
-     -
+     - 15,867 (run 04), 16,227 after them
    * - average cell area, bank (um²)
      - 0.113
-     -
+     - 0.123 (run 01)
    * - average cell area, top (um²)
      - 0.220
-     -
+     - 0.142 (run 04)
 
-The second column is filled in when the first synthesis has run, and the outlines below are then
-recomputed from it.
+The runs are recorded in the run table. ``TAGS`` stays at 256, because the bank at 23,450 cells is
+the nearest to its 22,000 of the settings from 128 to 512 (a trial synthesis at 128 gave about 14,100
+unmapped cells, and 512 doubles the tag state). ``TAGS`` hardly moves the top, whose size is set by its
+streams, FIFOs and bitmaps. The top is 2.3 times its revised estimate of 28,000 and four times the
+first estimate of 16,000, and it is over the 48,000 cells that the size limit of 1.5 times the planned
+32,000 allows. The flop count matches the plan's storage, so the excess is the logic around the flops,
+about three cells a flop where the estimate took one. The outlines below were recomputed from these
+figures in the flow's floorplan settings.
 
 Bank outline
 ~~~~~~~~~~~~
