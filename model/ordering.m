@@ -50,6 +50,7 @@ type
 
   posted_t: record
     snapshot: count_t;
+    behind_posted: boolean;
     behind_ordered: boolean;
   end;
 
@@ -241,6 +242,9 @@ end;
 -- posted queue
 procedure pop_posted(p: port_t);
 begin
+  if port[p].posted_fill > 1 then
+    port[p].posted[1].behind_posted := false;
+  endif;
   for i: queue_t do
     if i + 1 < port[p].posted_fill then
       port[p].posted[i] := port[p].posted[i + 1];
@@ -417,6 +421,7 @@ ruleset p: port_t do
   ==>
   begin
     port[p].posted[port[p].posted_fill].snapshot := port[p].issue;
+    port[p].posted[port[p].posted_fill].behind_posted := port[p].posted_fill > 0;
     port[p].posted[port[p].posted_fill].behind_ordered := port[p].ordered_fill > 0;
     port[p].posted_fill := port[p].posted_fill + 1;
   end;
@@ -541,6 +546,7 @@ ruleset p: port_t do
       endif;
     endfor;
 
+    assert !port[p].posted[0].behind_posted "posted write passes an earlier posted write";
     pop_posted(p);
   end;
 
