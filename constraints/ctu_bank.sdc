@@ -96,7 +96,8 @@ set_output_delay {*}$outside -max $budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # scan_en is constant in both sign-off modes; the flow, which leaves it free,
-# times its fanout tree from the clock edge instead of the port budget
-set scan_enable_budget [expr {$mode eq "flow" ? 0 : $budget}]
-set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+# gives it no arrival, so repair builds its tree for slew alone
+if {$mode ne "flow"} {
+  set_input_delay {*}$outside -max $budget [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}

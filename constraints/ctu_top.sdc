@@ -116,10 +116,12 @@ set_output_delay {*}$apb -max $apb_scan [get_ports {scan_out[23]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[23]}]
 
 # scan_en is constant in both sign-off modes; the flow, which leaves it free,
-# times its fanout tree from the clock edge instead of the port budget
-set scan_enable_budget [expr {$mode eq "flow" ? 0 : $core_scan}]
-set_input_delay {*}$core -max $scan_enable_budget [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+# gives it no arrival, so repair builds its tree for slew alone and no path
+# from it reaches the other clock's flops
+if {$mode ne "flow"} {
+  set_input_delay {*}$core -max $core_scan [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
 
 # resets
 # rst_n and presetn are asserted asynchronously and reach only the asynchronous

@@ -47,7 +47,8 @@ flow_previous_grt := cts
 flow_previous_route := grt
 flow_previous_finish := route
 
-# synthesis reads only these settings, besides the RTL and the SDC
+# synthesis reads only these settings besides the RTL; the SDC, which it only
+# copies, is given to the floorplan afresh
 FLOW_SYNTH_SETTINGS := ^export (PLATFORM|DESIGN_NAME|SYNTH_\w+|ASAP7_USE_VT|ADDER_MAP_FILE|ABC_\w+|CORNER|ADDITIONAL_LIBS|ADDITIONAL_LEFS)\b
 
 # a stage runs again when the content of its inputs changes: the .inputs stamp
@@ -57,7 +58,7 @@ $(call flow_stamps,$(1))/$(2).inputs: $(if $(flow_previous_$(2)),$(call flow_sta
 	@mkdir -p $$(@D)
 	@{ echo '$$(call flow_orfs,$(1)) $(flow_steps_$(2))'; \
 	  $(if $(filter synth,$(2)),grep -hE '$(FLOW_SYNTH_SETTINGS)' flow/common.mk flow/$(1)/config.mk;) \
-	  sha256sum $(if $(filter-out synth,$(2)),flow/common.mk flow/$(1)/config.mk) constraints/$(1).sdc $(call flow_scripts_$(2),$(1)) \
+	  sha256sum $(if $(filter-out synth,$(2)),flow/common.mk flow/$(1)/config.mk constraints/$(1).sdc) $(call flow_scripts_$(2),$(1)) \
 	    $(if $(flow_previous_$(2)),$(call flow_results,$(1))/$(flow_result_$(flow_previous_$(2)))) \
 	    $(if $(filter synth,$(2)),$$$$($$(call flow_orfs,$(1)) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')) \
 	    $(if $(filter ctu_top,$(1)),$(wildcard $(FLOW_BUILD)/ctu_bank/views/*)); \
@@ -65,6 +66,7 @@ $(call flow_stamps,$(1))/$(2).inputs: $(if $(flow_previous_$(2)),$(call flow_sta
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) $(2) inputs changed"; fi
 
 $(call flow_stamps,$(1))/$(2).done: $(call flow_stamps,$(1))/$(2).inputs
+	$(if $(filter floorplan,$(2)),cp constraints/$(1).sdc $(call flow_results,$(1))/1_synth.sdc)
 	$$(call flow_orfs,$(1)) $(flow_steps_$(2))
 	@touch $$@
 

@@ -54,3 +54,12 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
      -
      - 9,132 beside the banks and SRAMs
      - 64,450
+   * - `05 <05_top_place.rst>`_
+     - ``ctu_top``
+     - placement
+     - +17.8 (flow mode -233)
+     - 0 (flow mode -92,449)
+     -
+     - 166 (30% of tiles, estimated)
+     - 47,250 with banks and SRAMs (71%)
+     - 65,178

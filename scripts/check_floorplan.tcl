@@ -151,6 +151,18 @@ if {$level eq "ctu_top"} {
       }
       set gap [um [expr {[$bb xMin] - [$ba xMax]}]]
       check "channel [$a getName] [$b getName]" [expr {$gap <= 12.0}] [format "%.2f um, limit 12 um" $gap]
+
+      # only buffers, inverters and taps stand in a channel
+      set logic {}
+      foreach inst $cells {
+        set c [$inst getBBox]
+        if {[$c xMin] < [$bb xMin] && [$c xMax] > [$ba xMax] && [$c yMin] < [$ba yMax] && [$c yMax] > [$ba yMin]
+            && ![regexp {^(BUF|INV|CKINV|HB|TAP|DECAP|FILL|TIE)} [[$inst getMaster] getName]]} {
+          lappend logic [$inst getName]
+        }
+      }
+      check "channel [$a getName] [$b getName] contents" [expr {[llength $logic] == 0}] \
+        "[llength $logic] logic cells [lrange $logic 0 3]"
     }
   }
 }
