@@ -87,7 +87,7 @@ $(call flow_stamps,ctu_bank)/views.inputs: $(call flow_stamps,ctu_bank)/$(FLOW_B
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: ctu_bank views inputs changed"; fi
 
 $(call flow_stamps,ctu_bank)/views.done: $(call flow_stamps,ctu_bank)/views.inputs
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(call flow_orfs,ctu_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl CORNERS=$$corner \
 	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_DIR=$(FLOW_BANK_VIEWS) \
 	    ABSTRACT_STAGE=$(basename $(flow_result_$(FLOW_BANK_VIEW_STAGE))) || exit 1; \

@@ -10,6 +10,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export CTU_SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
 export CTU_FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export CTU_TYPICAL_MACRO_LIBS = $(ADDITIONAL_LIBS)
 
 # scan chains by clock and scan port bit
 export SCAN_CHAINS = clk {0 1 2 3}
