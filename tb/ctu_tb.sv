@@ -931,6 +931,35 @@ module ctu_tb;
     if (during < 12)
       model.fail($sformatf("only %0d of 48 posted writes left beside a burst of 48 completions", during));
     drain(2000, "completion burst");
+
+    // an ordered request that waits for its ring slot while a later posted write leaves
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      int port = 3 - round;
+      ctu_request ring_holders[$];
+      ctu_request waiting;
+      ctu_request later;
+      for (int i = 0; i < 256; i++)
+        ring_holders.push_back(send(port, KIND_ORDERED, ANSWER_HOLD));
+      foreach (ring_holders[i])
+        wait_state(ring_holders[i], REQUEST_ISSUED, 800, "ring filled");
+      cycles(10);
+      waiting = send(port, KIND_ORDERED);
+      wait_state(waiting, REQUEST_PENDING, 100, "ordered request behind a full ring");
+      cycles(4 * round);
+      later = send(port, KIND_POSTED);
+      wait_ended(later, END_LEFT, 200, "posted write accepted after an ordered request that waits for its slot");
+      cycles(10 * round);
+      if (waiting.state != REQUEST_PENDING)
+        model.fail($sformatf("%s left while its ring slot was held", waiting.describe()));
+      fabric.release_held(ring_holders[0], 2);
+      wait_ended(waiting, END_COMPLETION, 300, "ordered request once its ring slot is free");
+      fabric.release_all(2, 20);
+      drain(2000, "ordered request behind a full ring");
+    end
+    fabric.split_percent = 20;
+    fabric.error_percent = 3;
   endtask
 
   task automatic test_linkdown();
@@ -1025,6 +1054,44 @@ module ctu_tb;
       drain(3000, "full unit");
       for (int q = 1; q < 4; q++)
         link_restore(q);
+    end
+
+    // a UIO write still in stage 1 when the link falls never reports, yet later posted writes must leave
+    for (int round = 0; round < 4; round++) begin
+      int port = round;
+      ctu_request write;
+      ctu_request after[$];
+      egress_mode[port] = 2;
+      for (int i = 0; i < 12; i++)
+        void'(send(port, KIND_POSTED));
+      write = send(port, KIND_UIO_WRITE);
+      void'(send(port, KIND_POSTED));
+      wait_state(write, REQUEST_PENDING, 200, "UIO write held in stage 1");
+      cycles(4 + round);
+      link_down(port);
+      egress_mode[port] = 0;
+      wait_ended(write, END_ERROR, 500, "UIO write held in stage 1 at a link-down");
+      if (write.issue_cycle >= 0)
+        model.fail($sformatf("%s was issued in cycle %0d, so it was not held in stage 1 by the full egress FIFO",
+                             write.describe(), write.issue_cycle));
+      fabric.forget_port(port);
+      begin
+        int start = cycle;
+        while ((request_queue[port].size() > 0 || presenting_request[port] || model.live_count(port, 0) > 0) &&
+               cycle - start < 1000)
+          @(posedge clk);
+      end
+      link_restore(port);
+      for (int i = 0; i < 6; i++)
+        after.push_back(send(port, KIND_POSTED));
+      after.push_back(send(port, KIND_ORDERED));
+      after.push_back(send(port, KIND_UIO_WRITE));
+      for (int i = 0; i < 6; i++)
+        after.push_back(send(port, KIND_POSTED));
+      foreach (after[i])
+        wait_ended(after[i], after[i].kind == KIND_POSTED ? END_LEFT : END_COMPLETION, 600,
+                   $sformatf("port %0d after a fence that consumed a UIO write in stage 1", port));
+      drain(2000, "UIO write consumed in stage 1");
     end
     check_counters("link down");
   endtask
@@ -1124,9 +1191,82 @@ module ctu_tb;
     end
     $display("timeout race: %0d late completions won, %0d timeouts won", won, 48 - won);
     drain(2000, "timeout race");
+
+    // the late completion of a timed-out read meets the tag's next owner on the same port
+    for (int round = 0; round < 2; round++) begin
+      int port = 1 + 2 * round;
+      ctu_request first;
+      ctu_request second = null;
+      ctu_request others[$];
+      ctu_completion late;
+      first = send(port, KIND_UIO_READ, ANSWER_HOLD);
+      wait_state(first, REQUEST_ISSUED, 200, "late completion after a timeout");
+      fabric.forget_request(first);
+      wait_ended(first, END_ERROR, 3 * period + queueing, "late completion after a timeout");
+      for (int attempt = 0; attempt < 8 && second == null; attempt++) begin
+        ctu_request taker = send(port, KIND_UIO_READ, ANSWER_HOLD);
+        wait_state(taker, REQUEST_ISSUED, 200, "late completion after a timeout");
+        if (taker.tag == first.tag)
+          second = taker;
+        else
+          others.push_back(taker);
+      end
+      if (second == null) begin
+        model.fail($sformatf("no UIO read of port %0d took tag %h again after its timeout", port, first.tag));
+      end else begin
+        late = model.make_completion(port, first.tag, first, 1, 4, 0);
+        fabric.schedule(port, late, cycle + 2);
+        while (!late.restored && !late.dropped && cycle < second.issue_cycle + 200)
+          @(posedge clk);
+        cycles(20);
+        $display("late completion %0d for %s on tag %h, port %0d: %s; %s %s by %s", late.serial, first.describe(),
+                 first.tag, port, late.restored ? "restored" : "not restored", second.describe(),
+                 second.state.name(), second.end_kind.name());
+        wait_ended(second, END_COMPLETION, 200, "new owner of a timed-out tag meets the late completion");
+        fabric.release_held(second, 2);
+      end
+      foreach (others[i])
+        fabric.release_held(others[i], 2);
+      drain(1000, "late completion after a timeout");
+    end
     #(CONFIG_DELAY + 20.0);
     apb_expect(ADDRESS_TIMEOUTS, model.count_generated_timeout & 32'hFFFF, "TIMEOUTS");
     check_counters("timeout");
+
+    // expiries reported while a fenced port's walk answers the same tags
+    for (int round = 0; round < 12; round++) begin
+      int port = 2;
+      int offset = 2 * period - 16 + round * (period + 32) / 12;
+      ctu_request batch[$];
+      ctu_request after[$];
+      int first_issue;
+      for (int i = 0; i < 32; i++)
+        batch.push_back(send(port, KIND_ORDERED, ANSWER_NEVER));
+      foreach (batch[i])
+        wait_state(batch[i], REQUEST_ISSUED, 300, "expiry against a fence");
+      first_issue = batch[0].issue_cycle;
+      while (cycle < first_issue + offset)
+        @(posedge clk);
+      $display("expiry against a fence: round %0d, ring issues %0d to %0d from cycle %0d, link down in cycle %0d", round,
+               batch[0].issue_order, batch[31].issue_order, first_issue, cycle + 1);
+      link_down(port);
+      foreach (batch[i])
+        wait_ended(batch[i], END_ERROR, 3 * period + queueing, "expiry against a fence");
+      link_restore(port);
+      for (int i = 0; i < 4; i++)
+        after.push_back(send(port, KIND_ORDERED));
+      foreach (after[i])
+        wait_ended(after[i], END_COMPLETION, 300, "ring after expiries met a fence");
+      drain(1000, "expiry against a fence");
+    end
+    begin
+      ctu_request lap[$];
+      for (int i = 0; i < 256; i++)
+        lap.push_back(send(2, KIND_ORDERED));
+      foreach (lap[i])
+        wait_ended(lap[i], END_COMPLETION, 1500, "ring lap after expiries met a fence");
+      drain(1000, "ring lap after expiries met a fence");
+    end
 
     // period 0 turns timeouts off
     set_timeout(0);
