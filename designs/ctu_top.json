@@ -82,7 +82,8 @@
   "model": "tb/ctu_reference.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ctu_bank"
   ],
   "platform": "asap7",
   "flow": {
