@@ -562,14 +562,19 @@ module ctu_top (
     );
 
     // containment ERROR before queued TIMEOUT items
+    // A fenced port's ring walk answers every ordered tag in ring order, so its queued ordered
+    // TIMEOUT items are dropped rather than issued out of that order.
+    logic timeout_drop;
+
+    assign timeout_drop = fenced[p] && timeout_valid[p] && !timeout_class[p];
     assign error_timeout[p] = !error_valid;
     assign error_class[p] = error_valid ? 1'b0 : timeout_class[p];
     assign error_index[p] = error_valid ? {2'(p), error_ring[7:2]} : timeout_index[p];
     assign error_bank = error_valid ? error_ring[1:0] : timeout_bank[p];
-    assign timeout_grant[p] = fixed_grant[p][2] && !error_valid;
+    assign timeout_grant[p] = fixed_grant[p][2] && !error_valid || timeout_drop;
 
     // offers: fixed sources completion, ordered, error, sweep; flexible sources UIO, posted, refused ordered
-    assign fixed_valid[p] = {sweep_valid, error_valid || timeout_valid[p], ordered_valid && ordered_bid && ring_free, completion_valid};
+    assign fixed_valid[p] = {sweep_valid, error_valid || timeout_valid[p] && !timeout_drop, ordered_valid && ordered_bid && ring_free, completion_valid};
     assign fixed_bank[p][0] = 4'd1 << completion_hdr[p][41:40];
     assign fixed_bank[p][1] = 4'd1 << ring_counter[p][1:0];
     assign fixed_bank[p][2] = 4'd1 << error_bank;
