@@ -310,6 +310,15 @@ has expired: the bank reports it once, and the unit issues a generated error com
 it, so a request with no completion ends between two and three periods after its allocation, plus
 queueing. The error completion acts only while the tag's age is still 3, so a tag that was freed and
 allocated again in the meantime is left alone. ``TIMEOUTS`` counts the error completions that acted.
+While a port is fenced its ordered tags are answered by the containment walk in ring order, and timeout
+items for them are dropped.
+
+A generated error completion frees its tag at once. A completion that the fabric returns later for the
+same request then meets the tag's next owner if the same port has taken the tag again, and completes
+it, while the next owner's own completion becomes unexpected. The fabric must therefore return no
+completion for a request after the unit has answered it. Its own completion timeout must be shorter than
+two ``TIMEOUT`` periods, and a port whose link went down must not deliver completions of requests issued
+before. The protocol model finds this sequence, and the timeout run holds the behaviour stated here.
 
 ECC
 ---
