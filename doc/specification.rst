@@ -202,6 +202,43 @@ the port that owns the tag is fenced as for a link-down. When that drain ends, t
 completion count is set to its issue count and its done bitmap is cleared, because the lost write can
 never report.
 
+Protocol model findings
+-----------------------
+
+The two Murphi models of the protocol (the ordering of messages, and one bank cycle by cycle) were run
+before the RTL was complete. What they found, and how the design answers it, is listed here. Each
+sequence is also a bench test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Answer
+     - Bench run
+   * - A generated error completion frees its tag while the fabric can still return the real
+       completion, which then completes the tag's next owner on the same port.
+     - Not changed in the RTL. The interface specification states the behaviour and makes it a
+       condition on the fabric. Holding an answered tag until its age saturates again would remove the
+       hazard at one flop a tag.
+     - ``timeout`` (holds the stated behaviour)
+   * - A UIO write still in the stage-1 FIFO at a link-down is counted as issued but never reports
+       done, so every later posted write of the port waits.
+     - A UIO write that the fence refuses reports itself done in its own slot.
+     - ``linkdown``
+   * - An ordered request that waits for the posted read pointer to reach its recorded value can miss
+       it when the posted write ahead of it leaves before the request bids.
+     - The ordered entry's bid condition does not depend on the pointers meeting.
+     - ``ordering``
+   * - The expiry scan and stage 3 can act on one tag in the same cycle, so a tag may lose its report
+       or a ``TIMEOUT`` may act on a tag that saw only two ticks.
+     - The bank marks a tag reported when its report is loaded, and an allocation or free wins over
+       the scan and the tick. A fenced port drops its queued ordered ``TIMEOUT`` items, because its
+       ring walk answers those tags in ring order.
+     - ``timeout``
+
+The models' sizes, what they leave out and the decisions taken in writing them are given with the
+models in the repository.
+
 APB, crossings and test
 -----------------------
 
