@@ -227,7 +227,8 @@ sequence is also a bench test.
      - ``linkdown``
    * - An ordered request that waits for the posted read pointer to reach its recorded value can miss
        it when the posted write ahead of it leaves before the request bids.
-     - The ordered entry's bid condition does not depend on the pointers meeting.
+     - The entry compares 7-bit pointers, which carry a wrap bit over the 64 entries, and keeps a
+       sticky flag once the grant pointer has passed its recorded value.
      - ``ordering``
    * - The expiry scan and stage 3 can act on one tag in the same cycle, so a tag may lose its report
        or a ``TIMEOUT`` may act on a tag that saw only two ticks.
