@@ -63,3 +63,12 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
      - 166 (30% of tiles, estimated)
      - 47,250 with banks and SRAMs (71%)
      - 65,178
+   * - `06 <06_top_place.rst>`_
+     - ``ctu_top``
+     - placement
+     - -39.9
+     - -65.9
+     -
+     - 178 (27% of tiles, estimated)
+     - 47,434 with banks and SRAMs (72%)
+     - 66,159
