@@ -23,7 +23,7 @@ off.
 |---|---|---|---|
 | cells, `ctu_bank` at first synthesis | 22,000 | 23,450 (`TAGS` = 256) | runs 01 |
 | cells, `ctu_top` at first synthesis | 16,000 (28,000 after the plan review) | 64,450, over the size limit of 48,000 | runs 04 |
-| placed setup slack at SS, `func`, 5% OCV, 28 ps uncertainty, with scan flops | at least -47 ps | bank +29.4 ps, top +17.8 ps | runs 02, 05 |
+| placed setup slack at SS, `func`, 5% OCV, 28 ps uncertainty, with scan flops | at least -47 ps | bank +29.4 ps, top -39.9 ps | runs 02, 06 |
 | bank utilization | 53% | 53.4% after placement | runs 02 |
 | SLVT share | at most 32% | bank 11.8% after the clock tree | runs 03 |
 | bank insertion delay | 280 ps budget | 202 to 257 ps (placement parasitics) | runs 03 |
@@ -42,7 +42,7 @@ Routing, the clock tree of the top, GDS and the full sign-off have not been run.
 - The workload carries 3.66 headers a cycle against 4.0.
 - The late-completion hazard found by the protocol model is documented in the interface specification
   as a condition on the fabric, not fixed in the RTL.
-- The top's global placement estimated overflow in 30% of its tiles; global routing has not run.
+- The top's global placement estimated overflow in 27% of its tiles; global routing has not run.
 
 ## Layout
 
