@@ -1107,6 +1107,8 @@ module ctu_tb;
     ctu_request held[$];
     int base;
     int won = 0;
+    logic [31:0] sweep_base;
+    int sweep_counted;
     fabric.delay_low = 4;
     fabric.delay_high = 16;
     set_timeout(period);
@@ -1267,6 +1269,73 @@ module ctu_tb;
         wait_ended(lap[i], END_COMPLETION, 1500, "ring lap after expiries met a fence");
       drain(1000, "ring lap after expiries met a fence");
     end
+
+    // every ordered tag of every bank times out, then again after it was freed
+    #(CONFIG_DELAY + 20.0);
+    apb_read(ADDRESS_TIMEOUTS, sweep_base);
+    sweep_counted = model.count_generated_timeout;
+    // a long period against short gaps, so an early expiry is not hidden by queueing
+    set_timeout(64);
+    for (int round = 0; round < 3; round++) begin
+      ctu_request sweep[$];
+      bit covered [4][256];
+      int count = 0;
+      for (int p = 0; p < 4; p++)
+        request_gap[p] = 85;
+      for (int i = 0; i < 256; i++) begin
+        for (int p = 0; p < 4; p++)
+          sweep.push_back(send(p, KIND_ORDERED, ANSWER_NEVER));
+      end
+      foreach (sweep[i])
+        wait_ended(sweep[i], END_ERROR, 3 * 64 + queueing + 200, "every ordered tag times out");
+      foreach (sweep[i]) begin
+        if (sweep[i].end_cycle - sweep[i].issue_cycle > 3 * 64 + queueing)
+          model.fail($sformatf("%s timed out %0d cycles after its issue, above three periods and queueing",
+                               sweep[i].describe(), sweep[i].end_cycle - sweep[i].issue_cycle));
+        if (sweep[i].tag[13:10] == 4'b0000 && !covered[sweep[i].tag[9:8]][sweep[i].tag[7:0]]) begin
+          covered[sweep[i].tag[9:8]][sweep[i].tag[7:0]] = 1;
+          count++;
+        end
+      end
+      if (count != 1024)
+        model.fail($sformatf("ordered tag sweep round %0d reached %0d of the 1024 ordered tags", round, count));
+      for (int p = 0; p < 4; p++)
+        request_gap[p] = 0;
+      drain(1000, "every ordered tag times out");
+    end
+
+    // every UIO tag of every bank times out, twice over
+    set_timeout(160);
+    for (int round = 0; round < 2; round++) begin
+      ctu_request fill[$];
+      bit covered [4][256];
+      int highest [4] = '{0, 0, 0, 0};
+      int count = 0;
+      for (int i = 0; i < 4 * 256; i++) begin
+        fill.push_back(send(i % 4, KIND_UIO_READ, ANSWER_NEVER));
+        fill[i].carries_data = 0;
+      end
+      foreach (fill[i])
+        wait_ended(fill[i], END_ERROR, 3 * 160 + 2 * queueing + 200, "every UIO tag times out");
+      foreach (fill[i]) begin
+        if (fill[i].end_cycle - fill[i].issue_cycle > 3 * 160 + 2 * queueing)
+          model.fail($sformatf("%s timed out %0d cycles after its issue", fill[i].describe(),
+                               fill[i].end_cycle - fill[i].issue_cycle));
+        if (fill[i].tag[13:10] == 4'b0001 && !covered[fill[i].tag[9:8]][fill[i].tag[7:0]]) begin
+          covered[fill[i].tag[9:8]][fill[i].tag[7:0]] = 1;
+          count++;
+          if (fill[i].tag[7:0] > highest[fill[i].tag[9:8]])
+            highest[fill[i].tag[9:8]] = fill[i].tag[7:0];
+        end
+      end
+      $display("UIO tag sweep round %0d reached %0d UIO tags, highest index %0d %0d %0d %0d", round, count,
+               highest[0], highest[1], highest[2], highest[3]);
+      drain(1000, "every UIO tag times out");
+    end
+    #(CONFIG_DELAY + 20.0);
+    // the fence rounds above leave the split between walk and timeout open, so the sweeps are counted alone
+    apb_expect(ADDRESS_TIMEOUTS, (sweep_base + model.count_generated_timeout - sweep_counted) & 32'hFFFF,
+               "TIMEOUTS after the tag sweeps");
 
     // period 0 turns timeouts off
     set_timeout(0);
