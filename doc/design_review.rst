@@ -109,7 +109,7 @@ Findings
      - minor
      - The band is the top's placement region. The limit applies to the gap between the two banks of a
        row, which is 10 um.
-     - ``scripts/check_channels.tcl``, bank placement, top placement
+     - ``scripts/check_floorplan.tcl`` (channel widths and contents at the top), top placement
 
 The review also confirmed that the retire decision must cover all four ports in one cycle. Picking one
 port a cycle would cap posted writes at one a cycle against the 1.89 that four ports at 64 GT/s with
