@@ -30,7 +30,8 @@ off.
 | lookup latency, every bank | at most 7 cycles | 7 at banks 0 to 3 | bench `test=workload` |
 | throughput, four egress streams | 4.0 headers a cycle | 3.66 (miss) | bench `test=workload` |
 | posted writes, n = 2 pattern of the review | 0.47 a cycle | 0.50 | bench `test=ordering` |
-| bench, twelve runs | pass | pass on both levels | `signoff run --only lock,design,bench` |
+| bench, twelve runs | pass | pass on both levels, 20.5 s together | `signoff run --only lock,design,bench` |
+| mutants caught, all and control logic | 85% and 70% | top 28 of 30 and 18 of 20, bank 29 of 30 and 19 of 20 | `signoff run --only mutants` at commit 41b56b1 |
 | protocol models | no error in five minutes | ordering 7.6 M states, bank pipeline 14.9 M states | `make model` |
 
 Routing, the clock tree of the top, GDS and the full sign-off have not been run. The open items follow.
@@ -68,7 +69,7 @@ and Yosys (with its built-in `read_slang`), Verilator and, for `make model`, Deb
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` after installing what it needs |
+| `bash .ci/run` | the test command: `make ci` after installing what it needs (about 30 minutes) |
 | `make ci` | bench on both levels, the bank through placement with its checks, `signoff run --early` on both levels, the floorplan check |
 | `make model` | both Murphi models (outside CI) |
 | `make flow-ctu_bank-place`, `make flow-ctu_top-place` | one level through one stage; each stage is redone when the content of its inputs changes |
