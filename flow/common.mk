@@ -34,11 +34,11 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(CTU_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(CTU_SCRIPTS)/post_global_place.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
-export POST_DETAIL_PLACE_TCL = $(CTU_SCRIPTS)/post_detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(CTU_SCRIPTS)/supply_connect.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

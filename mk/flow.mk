@@ -33,7 +33,7 @@ flow_result_finish := 6_final.odb
 
 flow_scripts_synth :=
 flow_scripts_floorplan = flow/scripts/scan_swap.tcl flow/scripts/pin_rows.tcl $(wildcard flow/$(1)/*.tcl)
-flow_scripts_place := flow/scripts/scan_stitch.tcl flow/scripts/post_detail_place.tcl flow/scripts/supply_connect.tcl
+flow_scripts_place := flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl
 flow_scripts_cts := flow/scripts/post_cts.tcl flow/scripts/vt_share.tcl
 flow_scripts_grt := flow/scripts/supply_connect.tcl
 flow_scripts_route :=

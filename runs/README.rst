@@ -72,3 +72,12 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
      - 178 (27% of tiles, estimated)
      - 47,434 with banks and SRAMs (72%)
      - 66,159
+   * - `07 <07_top_channel.rst>`_
+     - ``ctu_top``
+     - placement (legalization failed once)
+     - -4.7 (flow mode)
+     - -13.0 (flow mode)
+     -
+     - 163 (27% of tiles, estimated)
+     - 47,434 with banks and SRAMs (72%)
+     - 66,159

@@ -38,7 +38,7 @@ foreach bank $banks {x y orient} [list $west $north R0 $east $north R0 $west $so
 
 # the channels between the banks of a row carry the clock trunk and the south
 # edge's signals only: blockages keep the placer's logic out, and turn soft
-# after detailed placement, so that the tree and later repair can buffer there
+# after global placement, so that repair and the tree can buffer there
 foreach {left right} [list [lindex $banks 0] [lindex $banks 1] [lindex $banks 2] [lindex $banks 3]] {
   set a [$left getBBox]
   set b [$right getBBox]
