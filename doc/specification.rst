@@ -426,6 +426,8 @@ the ordered-tag SRAM (``u_np_ram``) MY in the west corner and the UIO SRAM (``u_
 east corner, so both pin edges face the logic in the middle. The free lists and ages fill the space
 between the SRAMs and the pin edge.
 
+The outlines in this section follow from the estimates. Recomputed from the first synthesis with the same rules (53% in the bank, aspect 1.3, a band 40% full), the flow uses a bank of 106.0 x 83.7 um and a die of 225.99 x 293.76 um with a 122.4 um band (runs 01 and 04).
+
 On the site and row grid (0.054 um by 0.27 um) the bank is 91.26 x 80.73 um (1,690 sites by 299 rows),
 which is 7,367 um² at 52.8% utilization. The bank is 0.88 times as tall as wide.
 
