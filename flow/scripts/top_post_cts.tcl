@@ -96,10 +96,15 @@ foreach entry $::bank_clock_pins {
 
 # setup only: hold is repaired once, at global route, where the shift paths'
 # 13,523 hold buffers of the stock tree took most of 47 minutes here
+
 # pclk leaves
-# the APB registers at the south pins sit in the rows below the channel between
+# the bank buffers were made in the database behind the estimator's back, and
+# insert_buffer stops with EST-0104 until the parasitics are estimated again
+estimate_parasitics -placement
+# the APB registers at the south pins sat in the rows below the channel between
 # the southern banks, and the builder's pclk leaves reached them from the band
 # over the channel's 120 um: clock slew at TT was 233 ps against 60 (run 17).
+# Only the band has rows now, and the cut stays for any long leaf.
 # A leaf longer than 30 um is cut into groups of at most 30 um, each behind a
 # buffer of its own, so that every sink of the leaf keeps the same delay
 set leaf_span 30.0
