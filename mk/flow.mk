@@ -45,7 +45,8 @@ flow_scripts_cts = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scrip
 flow_scripts_grt = flow/scripts/pre_global_route.tcl flow/scripts/supply_connect.tcl \
   $(if $(filter ctu_top,$(1)),flow/scripts/top_post_global_route.tcl)
 flow_scripts_route :=
-flow_scripts_eco := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_timing.tcl
+flow_scripts_eco := flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl \
+  flow/scripts/eco_timing.tcl
 flow_scripts_finish :=
 
 flow_previous_synth :=

@@ -5,16 +5,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# extraction splits the routed wires it reads, and a database written after it
-# in the same session lost vias in the GDS and broke spacing on M2 to M4, so
-# each extraction runs in a session of its own
-set ::eco_extract [file join [file dirname [info script]] eco_extract.tcl]
-proc extract {odb spef} {
-  set ::env(ECO_ODB) $odb
-  set ::env(ECO_SPEF) $spef
-  exec $::env(OPENROAD_EXE) -no_init -exit $::eco_extract >@ stdout 2>@ stderr
-  read_spef $spef
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 extract $::env(RESULTS_DIR)/5_2_route.odb $spef
 
@@ -166,40 +157,78 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# route again on the kept guides: with the extraction in a session of its own
-# the wires of this session stay whole, so only changed nets are routed anew
 set moved 0
+set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] ||
-      [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    incr moved
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
   }
 }
-puts "eco: $moved cells new, resized or moved"
+puts "eco: $moved cells new, resized or moved, [dict size $changed_nets] nets on them"
+
+# the wires of every net on a changed cell go, so that the router takes them
+# up anew from the guides rather than mending kept wires round the cell
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+dict for {name net} $changed_nets {
+  destroy_wire $net
+}
 global_route -end_incremental
 
-if {$moved > 0} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
-  if {[repair_antennas]} {
-    detailed_route {*}$route_args
+# the route runs in sessions of its own. It can stop with DRT-1231 on a pin of
+# a net that was not touched, whose kept wires leave it no access point: the
+# wires of that cell's nets go too and the route starts again
+set placed $::env(RESULTS_DIR)/5_4_eco_placed.odb
+orfs_write_db $placed
+set ::env(ECO_ODB) $placed
+set ::env(ECO_ROUTE) [expr {$moved > 0}]
+set ::env(ECO_SPEF) $spef
+set eco_route [file join [file dirname [info script]] eco_route.tcl]
+set route_attempts 4
+for {set attempt 1} {1} {incr attempt} {
+  set log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
+  set failed [catch {exec $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit $eco_route > $log 2>@1}]
+  set file [open $log]
+  set text [read $file]
+  close $file
+  puts -nonewline $text
+  if {!$failed} {
+    break
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  set pins [lsort -unique $pins]
+  if {![llength $pins] || $attempt == $route_attempts} {
+    error "eco: route attempt $attempt failed, see $log"
+  }
+  foreach pin $pins {
+    set name [string map {\\ {}} $pin]
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for pin $name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        destroy_wire $net
+      }
+    }
+    puts "eco: wires of [$inst getName] taken out after DRT-1231 on $name"
+  }
+  orfs_write_db $placed
 }
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-if {![design_is_routed]} {
-  error "eco: unrouted nets"
-}
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-# extracted again
-set_max_transition $slew_limit [current_design]
-extract $::env(RESULTS_DIR)/5_route.odb $spef
-report_check_types -max_slew -max_capacitance -violators
-report_worst_slack -max
-report_worst_slack -min
