@@ -573,6 +573,12 @@ The gap between the two banks of a row is a 10 um channel, within the 12 um limi
 trunk and the APB, link, reset and scan signals from the south edge, and nothing else. The band is not
 a channel and the limit does not apply to it.
 
+Only the band has standard-cell rows. The channels and the 2 um strips between the banks and the die's
+edges have none, so no cell can sit there: the south pins' signals cross the channel as port nets, driven
+by the port or by an output buffer at the band's edge. In runs 17 and 18 the strip below the channel had
+rows, and the gates placed there drove 120 um wires up to the band, where neither repair nor the ECO
+stage could buffer them.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
