@@ -175,60 +175,38 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $moved cells new, resized or moved, [dict size $changed_nets] nets on them"
 
-# the wires of every net on a changed cell go, so that the router takes them
-# up anew from the guides rather than mending kept wires round the cell
-proc destroy_wire {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# with any cell changed, every signal wire goes and the route starts again
+# from the kept guides. An incremental route on the kept wires stopped in its
+# third pass with DRT-1231 (a pin without an access point) on the top in runs
+# 18 and 19, each time after about 40 minutes, on a flop beside no changed cell
+if {$moved > 0} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
-}
-dict for {name net} $changed_nets {
-  destroy_wire $net
+  puts "eco: wires of $destroyed nets taken out"
 }
 global_route -end_incremental
 
-# the route runs in sessions of its own. It can stop with DRT-1231 on a pin of
-# a net that was not touched, whose kept wires leave it no access point: the
-# wires of that cell's nets go too and the route starts again
+# the route runs in a session of its own
 set placed $::env(RESULTS_DIR)/5_4_eco_placed.odb
 orfs_write_db $placed
 set ::env(ECO_ODB) $placed
 set ::env(ECO_ROUTE) [expr {$moved > 0}]
 set ::env(ECO_SPEF) $spef
-set eco_route [file join [file dirname [info script]] eco_route.tcl]
-set route_attempts 4
-for {set attempt 1} {1} {incr attempt} {
-  set log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
-  set failed [catch {exec $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit $eco_route > $log 2>@1}]
-  set file [open $log]
-  set text [read $file]
-  close $file
-  puts -nonewline $text
-  if {!$failed} {
-    break
-  }
-  set pins {}
-  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    lappend pins $pin
-  }
-  set pins [lsort -unique $pins]
-  if {![llength $pins] || $attempt == $route_attempts} {
-    error "eco: route attempt $attempt failed, see $log"
-  }
-  foreach pin $pins {
-    set name [string map {\\ {}} $pin]
-    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no cell for pin $name"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        destroy_wire $net
-      }
-    }
-    puts "eco: wires of [$inst getName] taken out after DRT-1231 on $name"
-  }
-  orfs_write_db $placed
+set log $::env(LOG_DIR)/5_4_eco_route.log
+set failed [catch {exec $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit \
+  [file join [file dirname [info script]] eco_route.tcl] > $log 2>@1}]
+set file [open $log]
+puts -nonewline [read $file]
+close $file
+if {$failed} {
+  error "eco: route failed, see $log"
 }
