@@ -29,9 +29,11 @@ proc outside_band {box bottom top} {
   return [expr {[$box yMin] < $bottom || [$box yMax] > $top}]
 }
 
+# taps only: the tie cells stand near the origin until placement, and taking
+# them with the taps left 382 nets undriven in run 19
 set removed_cells 0
 foreach inst [$block getInsts] {
-  if {[$inst isPlaced] && [[$inst getMaster] getType] ne "BLOCK" && [outside_band [$inst getBBox] $band_bottom $band_top]} {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) && [outside_band [$inst getBBox] $band_bottom $band_top]} {
     odb::dbInst_destroy $inst
     incr removed_cells
   }
