@@ -184,3 +184,14 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
      - 0; 0 routing violations before the ECO stage
      - 71,850 with banks and SRAMs (79%) after placement
      - 72,975 synthesized
+   * - `19 <19_top_band_rows.rst>`_
+     - ``ctu_top`` from its floorplan, rows in the band alone
+     - detailed route and ``signoff run`` before the ECO stage; netlist void (tie cells lost); ECO route
+       stopped (DRT-1231)
+     - -0.14 after the tree, -8.85 at global route (flow mode), -23.3 extracted (``func``), 0.0 on the
+       ECO stage's extraction after its repair, before its route
+     - -629 extracted (``func``)
+     - -57.5 after the tree, +9.74 at global route (flow mode), -7.5 extracted (FF)
+     - 0; 0 routing violations before the ECO stage
+     - 71,832 with banks and SRAMs (79%) after placement
+     - 72,975 synthesized

@@ -178,7 +178,7 @@ puts "eco: $moved cells new, resized or moved, [dict size $changed_nets] nets on
 # with any cell changed, every signal wire goes and the route starts again
 # from the kept guides. An incremental route on the kept wires stopped in its
 # third pass with DRT-1231 (a pin without an access point) on the top in runs
-# 18 and 19, each time after about 40 minutes, on a flop beside no changed cell
+# 18 and 19, each time after about 40 minutes, on a scan pin of a flop
 if {$moved > 0} {
   set destroyed 0
   foreach net [$block getNets] {

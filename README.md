@@ -6,7 +6,7 @@ tag on the completions that come back, holds posted writes behind earlier unorde
 port, and fences a port whose link goes down. It is built in ASAP7 at 1.06 GHz (943 ps) as the top level
 `ctu_top` with four copies of the hardened partition `ctu_bank` and twelve SRAMs.
 
-![ctu_top routed, run 17](runs/17_top_route.png)
+![ctu_top routed before its ECO stage, run 19](runs/19_top_route.png)
 
 The specification is in `doc/` (reStructuredText): `doc/specification.rst` is the plan with its
 floorplan, clocking and derived budgets, `doc/interface.rst` defines everything seen at the ports and
@@ -15,16 +15,16 @@ reviews.
 
 ## Status
 
-The first pass through the flow reached every level, and `make flow` has now built both levels from an
+The first pass through the flow reached every level, and `make flow` has built both levels from an
 empty build folder (run 18): the bank at 8 threads, then the top at 12 threads from the routed bank's
 views. The bank is signed off (`SIGNOFF PASS`, runs 16 to 18, the same figures each time). The RTL was
 frozen at commit e3c6e2a (see the specification's RTL freeze) and has changed once since, for a failing
-test: the random power-on failure of `gatesim` in run 17 came from a staged snapshot that read an
-entry's flops in the cycle they were written (commit 81502d8). The top of run 18 was routed with no
-violation in 1 h 25 min; its ECO stage repaired 394 setup endpoints on the extracted wires to 0.0 ps
-with 179 resized cells, put in 13 hold buffers and upsized, split or buffered the drivers of 15 slew nets, touching 193 cells, and its
-incremental route stopped in its third pass on a scan pin without an access point (DRT-1231). The top
-is not signed off.
+test (commit 81502d8). The top is not signed off. Run 19 built it with rows in the band alone, which
+took its clock slew from 233 ps to 60.2 ps at TT and removed the pocket of gates below the channel, but
+the same floorplan step took out the 390 tie cells, so its netlist failed equivalence; commit d8310a6
+keeps them, and run 20 was started from the floorplan with it. The ECO stage's route on kept wires
+stopped on DRT-1231 in runs 18 and 19; it now routes every wire again from the guides (commit 1792719),
+which no run has finished yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ is not signed off.
 | SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 15.0% routed (run 16); top 7.5% routed | runs 03, 16, 17 |
 | bank insertion delay, SS | 280 ps budget | 168 to 200 ps extracted (05a2ffe), 168 to 203 ps in the views of the second review's bank | runs 10, 16 |
 | top insertion and skew | 595 ps and 100 ps across both levels | extracted, before the ECO stage: at most 483.0 ps with a skew of 105.2 ps at SS (miss), 326.9 ps and 95.3 ps at FF (`make check-clock-tree`) | runs 15, 17 |
-| top sign-off | `SIGNOFF PASS` | routed without violations; before the ECO stage setup -33.6 ps at 180 endpoints, hold -10.7 ps at one, 87 pins over the slew limit; LVS, equivalence and crossings pass | run 17 |
+| top sign-off | `SIGNOFF PASS` | routed without violations; before the ECO stage setup -23.3 ps at 97 endpoints, hold -7.5 ps at 86, 51 pins over the slew limit, clock slew 60.2 ps at TT against 60; LVS and crossings pass, equivalence fails on the lost tie cells | runs 17, 19 |
 | lookup latency, every bank | at most 7 cycles | 7 at banks 0 to 3 | bench `test=workload` |
 | throughput, four egress streams | 4.0 headers a cycle | 3.66 (miss) | bench `test=workload` |
 | posted writes, n = 2 pattern of the review | 0.47 a cycle | 0.50 | bench `test=ordering` |
@@ -46,24 +46,21 @@ is not signed off.
 
 ### Open
 
-- The top is not signed off. Run 17's sign-off before its ECO stage failed `slack`, `electrical`
-  (slew), `macros`, `ir`, `gatesim` and `clocks` besides the standing `size`, `goals` and `record`; each
-  stands in `signoff/pending`. Since then: `make` builds the top from the routed bank's views (the LEF
-  that `macros` compared); the queue SRAMs have their own dense M5 straps (commit 7191da0), which halved
-  the drop at the SRAMs in a relative comparison of both grids on the placed top; the RTL fix above
-  removes the power-on dependence that `gatesim` found; the pclk leaves are cut into buffered groups
-  against the clock slew at TT (commit 821382e, after run 18's tree). None of these has been judged by
-  a sign-off run yet.
-- Wires between the south pins and the band cross the 120 um channel between the southern banks, which
-  has no rows: no repair or ECO buffer can sit along them, and they made most of the slew misses of runs
-  17 and 18.
-- Run 18's top was built by `make` up to its tree from commit 81502d8; HEAD's `make` would build the
-  tree again with the pclk change. `make signoff` has not been run from a clean checkout in one command.
-- The ECO stage's incremental route keeps every net's wires, and on run 18's top it stopped on a pin
-  that they left without an access point (DRT-1231); the wires of the nets around changed cells are not
-  yet taken out before it.
-- Clock skew across both levels is 105.2 ps at SS against 100 (extracted, before the ECO stage), 95.3 ps
-  at FF.
+- The top is not signed off. Run 19's sign-off before its ECO stage missed `slack` (setup -23.3 ps,
+  hold -7.5 ps at FF), `electrical` (51 pins over the slew limit), `clocks` (60.2 ps at two pins against
+  60) and, from the lost tie cells, `structure`, `equiv`, `rtl`, `constrained`, `gatesim` and `ir`,
+  besides the standing `size`, `goals` and `record`; each stands in `signoff/pending`. Its `macros`
+  check found the bank's LEF in order and asked for the pending row's removal, which is done, and `lvs`
+  passed.
+- Run 20 (commit d8310a6, ties kept) was started from the floorplan; its ECO stage, finish and sign-off
+  have not run. The ECO stage's full reroute from the guides, which replaced the incremental route after
+  DRT-1231, has not been seen to finish on the top, and a full detailed route of the top takes about
+  75 minutes at 12 threads.
+- The ECO stage's extraction found 3 nets over the slew limit where sign-off counted 51 pins on the same
+  routed top (run 19); the difference is not analysed.
+- `make signoff` has not been run from a clean checkout in one command.
+- Clock skew across both levels is 105.2 ps at SS against 100 (run 17, extracted, before the ECO stage),
+  95.3 ps at FF; `make check-clock-tree` has not run on runs 18 and 19.
 - `ctu_top` is 66,690 cells without buffers and ties against a planned 32,000 and the 1.5 times limit of
   the `size` check; the ungated heads added 3,766.
 - The workload carries 3.66 headers a cycle against 4.0. Three quarters of the loss is pass 1's losers,
