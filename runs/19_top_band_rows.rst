@@ -101,7 +101,14 @@ The other checks, as far as the run had come:
    FAIL  constrained  378 endpoints are unconstrained (the undriven outputs and bank inputs)
 
 ``placement``, ``grid``, ``design``, ``parasitics``, ``corners``, ``routing``, ``coverage``, ``bench``,
-``exceptions`` and ``sdc`` passed as well; the run's last checks had not ended when this record was written.
+``exceptions``, ``sdc``, ``mutants``, ``drc`` (on 189 of 945 windows) and ``levels`` passed as well;
+``power`` could not run, as its workload failed on the netlist without ties. The run took 97 minutes at
+4 jobs and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ctu_top (not signed off): 16 passed; failed: equiv, rtl, structure, macros, power,
+   electrical, constrained; open: gatesim, size, ir, slack, clocks, goals, record
 The ``macros`` row is gone from ``signoff/pending``: the top built by ``make`` uses the
 routed bank's LEF. The ECO stage's own extraction found 3 nets over the slew limit where sign-off counts 51 pins; the
 difference between the two extractions is not analysed. Sign-off
