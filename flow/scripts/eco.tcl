@@ -45,6 +45,21 @@ proc worst_load_slew {net} {
   return $worst
 }
 
+# usable sizes of a cell's family and flavor above its own, smallest first
+proc larger_sizes {inst} {
+  set cell [get_name [get_lib_cells -of_objects $inst]]
+  if {![regexp {^(.+?x)[0-9]+(p[0-9]+)?f?(_ASAP7_75t_[A-Z]+)$} $cell -> family - flavor]} {
+    error "eco: no drive strengths known for $cell"
+  }
+  set area [get_property [get_lib_cells -of_objects $inst] area]
+  set sizes [dict create]
+  foreach candidate [get_lib_cells ${family}*${flavor}] {
+    if {[get_property $candidate dont_use] || [get_property $candidate area] <= $area} continue
+    dict set sizes [get_name $candidate] [get_property $candidate area]
+  }
+  return [dict keys [lsort -real -stride 2 -index 1 $sizes]]
+}
+
 global_route -start_incremental
 
 set before [dict create]
@@ -83,17 +98,8 @@ dict for {name net} $nets {
   }
   set inst [get_cells -of_objects $driver]
   set cell [get_name [get_lib_cells -of_objects $inst]]
-  if {![regexp {^(.+?x)[0-9]+(p[0-9]+)?f?(_ASAP7_75t_[A-Z]+)$} $cell -> family - flavor]} {
-    error "eco: no drive strengths known for $cell"
-  }
-  set area [get_property [get_lib_cells -of_objects $inst] area]
-  set sizes [dict create]
-  foreach candidate [get_lib_cells ${family}*${flavor}] {
-    if {[get_property $candidate dont_use] || [get_property $candidate area] <= $area} continue
-    dict set sizes [get_name $candidate] [get_property $candidate area]
-  }
   set fixed 0
-  foreach {size size_area} [lsort -real -stride 2 -index 1 $sizes] {
+  foreach size [larger_sizes $inst] {
     replace_cell $inst $size
     if {[worst_load_slew $net] <= $slew_target} {
       set fixed 1
@@ -136,6 +142,42 @@ dict for {name net} $nets {
   insert_buffer -buffer_cell $buffer_cell -net $net -load_pins [lmap load $far {get_full_name [lindex $load 1]}] \
     -location $location -buffer_name eco_[get_full_name $inst] -net_name eco_$name
   puts "eco: $name split, [llength $far] of [llength $loads] loads behind eco_[get_full_name $inst] at $location"
+}
+
+# sign-off limits clock-pin slew to 60 ps at the typical corner, which this
+# session does not load. A session of its own lists the clock drivers over 95%
+# of it, and each is upsized until its slowest load at the slow corner falls
+# by the same share
+set ::env(ECO_CLOCK_SLEW) [expr {0.95 * 60.0}]
+set ::env(ECO_TYPICAL_LIBS) [lsort -unique [concat $::env(TYPICAL_LIB_FILES) \
+  [string map {_slow.lib _typical.lib} $::env(CTU_SLOW_MACRO_LIBS)]]]
+set ::env(ECO_CLOCK_SLEW_LIST) $::env(REPORTS_DIR)/5_4_eco_clock_slew.txt
+exec $::env(OPENROAD_EXE) -no_init -exit [file join [file dirname [info script]] eco_clock_slew.tcl] >@ stdout 2>@ stderr
+set file [open $::env(ECO_CLOCK_SLEW_LIST)]
+set lines [split [string trim [read $file]] \n]
+close $file
+foreach line $lines {
+  if {$line eq ""} continue
+  if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+    error "eco: unparsed line in $::env(ECO_CLOCK_SLEW_LIST): $line"
+  }
+  lassign $line name typical
+  set driver [get_pins $name]
+  set inst [get_cells -of_objects $driver]
+  set net [get_nets -of_objects $driver]
+  set cell [get_name [get_lib_cells -of_objects $inst]]
+  set slow [worst_load_slew $net]
+  set goal [expr {$slow * $::env(ECO_CLOCK_SLEW) / $typical}]
+  if {[catch {larger_sizes $inst} sizes]} {
+    puts "eco: clock [get_full_name $net] [format %.1f $typical] ps typical, left: $sizes"
+    continue
+  }
+  foreach size $sizes {
+    replace_cell $inst $size
+    if {[worst_load_slew $net] <= $goal} break
+  }
+  puts "eco: clock [get_full_name $net] [format %.1f $typical] ps typical, driver $cell -> [get_name [get_lib_cells -of_objects $inst]],\
+    slow [format %.1f $slow] -> [format %.1f [worst_load_slew $net]] ps against [format %.1f $goal]"
 }
 
 source [file join [file dirname [info script]] eco_timing.tcl]
