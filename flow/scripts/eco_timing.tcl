@@ -1,8 +1,7 @@
 # setup and hold on the extracted wires, which the flow's repair judged only on
-# estimated ones; setup is mended by sizing and threshold swaps, hold by
-# buffers at the endpoint
+# estimated ones; setup is mended by the repairer, hold by buffers at the endpoint
 set eco_hold_margin 2.0
-set eco_setup_margin 0.0
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 
 proc eco_endpoint_slack {pin side} {
@@ -22,17 +21,17 @@ proc eco_endpoints {side margin} {
   return $names
 }
 
-# setup: the repairer on the extracted wires, held to sizing and threshold
-# swaps so that no net gains or loses a pin. A greedy trial of each cell on
-# each failing path, judged by the design's worst slack after every swap, took
-# 90 s an endpoint on the top's 394 (run 18)
+# setup: the repairer on the extracted wires with all its moves, since every
+# wire is routed again after any edit. Held to sizing and threshold swaps, it
+# stopped at -20.5 ps over 56 endpoints on run 20's top, whose worst path runs
+# through 22 SLVT cells, eight of them buffers. The top's margin covers the
+# reroute, which moved the worst slack by 6 ps there
 set setup_endpoints [eco_endpoints max $eco_setup_margin]
 puts "eco: [llength $setup_endpoints] endpoints under the setup margin"
 if {[llength $setup_endpoints]} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
-    -skip_buffer_removal -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 }
-puts "eco: worst setup slack [format %.1f [sta::worst_slack_cmd max]] ps after repair"
+puts "eco: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps after repair"
 
 # hold: a buffer before each failing endpoint, up to three deep, where the
 # endpoint's setup has room for one at the slow corner
