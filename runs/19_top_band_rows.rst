@@ -53,7 +53,8 @@ ECO stage
 
 On the extracted wires, read now for each corner, 3 nets were over the slew limit (two ``scan_in``
 port nets across the channel and one placement buffer's net of 101 loads, which was split), 97
-endpoints under the setup margin, brought to 0.0 ps by 157 resized cells (48 up, 109 threshold swaps),
+endpoints under the setup margin, left below zero by 157 resized cells (48 up, 109 threshold swaps;
+the stage printed -0.0 ps, a figure in seconds, see run 20),
 and 170 endpoints under the 2 ps hold margin at FF, each mended by one buffer. 311 cells were new,
 resized or moved, on 752 nets.
 
@@ -109,10 +110,10 @@ The other checks, as far as the run had come:
 
    SIGNOFF FAIL ctu_top (not signed off): 16 passed; failed: equiv, rtl, structure, macros, power,
    electrical, constrained; open: gatesim, size, ir, slack, clocks, goals, record
-The ``macros`` row is gone from ``signoff/pending``: the top built by ``make`` uses the
-routed bank's LEF. The ECO stage's own extraction found 3 nets over the slew limit where sign-off counts 51 pins; the
-difference between the two extractions is not analysed. Sign-off
-folder: ``build/signoff/ctu_top_preeco`` (not committed).
+The ``macros`` row is gone from ``signoff/pending``: the top built by ``make`` uses the routed bank's
+LEF. The ECO stage's own extraction found 3 nets over the slew limit where sign-off counts 51 pins; the
+two reports list the same pins with the same slews, and they lie on those 3 nets (a port net and a net
+of 101 loads carry most of them). Sign-off folder: ``build/signoff/ctu_top_preeco`` (not committed).
 
 Layout
 ------
@@ -127,4 +128,4 @@ Run 20
 ------
 
 The top was started again from its floorplan with commit d8310a6 (390 ties kept after the floorplan, a
-count on ``2_3_floorplan_tapcell.odb``), at 12 threads.
+count on ``2_3_floorplan_tapcell.odb``), at 12 threads; its record is run 20.

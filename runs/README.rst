@@ -188,10 +188,20 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
      - ``ctu_top`` from its floorplan, rows in the band alone
      - detailed route and ``signoff run`` before the ECO stage; netlist void (tie cells lost); ECO route
        stopped (DRT-1231)
-     - -0.14 after the tree, -8.85 at global route (flow mode), -23.3 extracted (``func``), 0.0 on the
-       ECO stage's extraction after its repair, before its route
+     - -0.14 after the tree, -8.85 at global route (flow mode), -23.3 extracted (``func``), below zero
+       on the ECO stage's extraction after its repair (its report was in seconds)
      - -629 extracted (``func``)
      - -57.5 after the tree, +9.74 at global route (flow mode), -7.5 extracted (FF)
      - 0; 0 routing violations before the ECO stage
      - 71,832 with banks and SRAMs (79%) after placement
      - 72,975 synthesized
+   * - `20 <20_top_eco_route.rst>`_
+     - ``ctu_top`` from its floorplan, ties kept, through the ECO stage
+     - GDS and ``signoff run``: ``SIGNOFF FAIL``, open on ``slack``, ``size``, ``goals``, ``record``
+     - -0.29 after the tree, +0.04 at global route (flow mode), -20.5 on the ECO stage's extraction
+       after its repair, -14.2 extracted after its reroute (``func``, 52 endpoints)
+     - -261 extracted (``func``)
+     - -71.1 after the tree, +9.23 at global route (flow mode), passes extracted at every corner
+     - 0; 0 routing violations after the ECO reroute
+     - 71,849 with banks and SRAMs (79%) after placement
+     - 83,781 standard cells routed

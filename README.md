@@ -6,7 +6,7 @@ tag on the completions that come back, holds posted writes behind earlier unorde
 port, and fences a port whose link goes down. It is built in ASAP7 at 1.06 GHz (943 ps) as the top level
 `ctu_top` with four copies of the hardened partition `ctu_bank` and twelve SRAMs.
 
-![ctu_top routed before its ECO stage, run 19](runs/19_top_route.png)
+![ctu_top routed after its ECO stage, run 20](runs/20_top_route.png)
 
 The specification is in `doc/` (reStructuredText): `doc/specification.rst` is the plan with its
 floorplan, clocking and derived budgets, `doc/interface.rst` defines everything seen at the ports and
@@ -19,12 +19,10 @@ The first pass through the flow reached every level, and `make flow` has built b
 empty build folder (run 18): the bank at 8 threads, then the top at 12 threads from the routed bank's
 views. The bank is signed off (`SIGNOFF PASS`, runs 16 to 18, the same figures each time). The RTL was
 frozen at commit e3c6e2a (see the specification's RTL freeze) and has changed once since, for a failing
-test (commit 81502d8). The top is not signed off. Run 19 built it with rows in the band alone, which
-took its clock slew from 233 ps to 60.2 ps at TT and removed the pocket of gates below the channel, but
-the same floorplan step took out the 390 tie cells, so its netlist failed equivalence; commit d8310a6
-keeps them, and run 20 was started from the floorplan with it. The ECO stage's route on kept wires
-stopped on DRT-1231 in runs 18 and 19; it now routes every wire again from the guides (commit 1792719),
-which no run has finished yet.
+test (commit 81502d8). The top is not signed off. Run 20 built it from its floorplan, with rows in the band alone
+and its tie cells kept, through the ECO stage, which routes every wire again after its edits, to GDS.
+Its sign-off missed only setup, by 14.2 ps at 52 endpoints, besides the standing size and throughput
+rows; hold, slew, clock slew, IR drop, gate-level simulation, LVS and DRC passed.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,10 +30,10 @@ which no run has finished yet.
 | cells, `ctu_top` at synthesis | 16,000 (28,000 after the plan review) | 72,831; 66,690 without buffers and ties, over the size limit of 48,000 | runs 04, 15, 17 |
 | bank sign-off | `SIGNOFF PASS` | pass at commit 05a2ffe (run 11); with the RTL of the second review, pass (setup +4.3 ps at SS, hold +6.2 ps at FF, IR drop 0.47%, no pin over the slew limit), rebuilt from a clean build folder with the same figures | runs 11, 14, 16, 17 |
 | bank utilization after placement | 53% | 53.4% (05a2ffe), 53% (after the second review); 55.2% routed (`make check-utilization` fails) | runs 02, 14, 16 |
-| SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 15.0% routed (run 16); top 7.5% routed | runs 03, 16, 17 |
+| SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 15.0% routed (run 16); top 8.6% routed | runs 03, 16, 20 |
 | bank insertion delay, SS | 280 ps budget | 168 to 200 ps extracted (05a2ffe), 168 to 203 ps in the views of the second review's bank | runs 10, 16 |
-| top insertion and skew | 595 ps and 100 ps across both levels | extracted, before the ECO stage: at most 483.0 ps with a skew of 105.2 ps at SS (miss), 326.9 ps and 95.3 ps at FF (`make check-clock-tree`) | runs 15, 17 |
-| top sign-off | `SIGNOFF PASS` | routed without violations; before the ECO stage setup -23.3 ps at 97 endpoints, hold -7.5 ps at 86, 51 pins over the slew limit, clock slew 60.2 ps at TT against 60; LVS and crossings pass, equivalence fails on the lost tie cells | runs 17, 19 |
+| top insertion and skew | 595 ps and 100 ps across both levels | extracted: at most 480.4 ps with a skew of 112.3 ps at SS (miss), 309.2 ps and 83.5 ps at FF (`make check-clock-tree`) | run 20 |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: setup -14.2 ps at 52 endpoints (SS); hold, slew, clock slew, IR drop, gate-level simulation, LVS, DRC and equivalence pass; size and throughput open | run 20 |
 | lookup latency, every bank | at most 7 cycles | 7 at banks 0 to 3 | bench `test=workload` |
 | throughput, four egress streams | 4.0 headers a cycle | 3.66 (miss) | bench `test=workload` |
 | posted writes, n = 2 pattern of the review | 0.47 a cycle | 0.50 | bench `test=ordering` |
@@ -46,21 +44,17 @@ which no run has finished yet.
 
 ### Open
 
-- The top is not signed off. Run 19's sign-off before its ECO stage missed `slack` (setup -23.3 ps,
-  hold -7.5 ps at FF), `electrical` (51 pins over the slew limit), `clocks` (60.2 ps at two pins against
-  60) and, from the lost tie cells, `structure`, `equiv`, `rtl`, `constrained`, `gatesim` and `ir`,
-  besides the standing `size`, `goals` and `record`; each stands in `signoff/pending`. Its `macros`
-  check found the bank's LEF in order and asked for the pending row's removal, which is done, and `lvs`
-  passed.
-- Run 20 (commit d8310a6, ties kept) was started from the floorplan; its ECO stage, finish and sign-off
-  have not run. The ECO stage's full reroute from the guides, which replaced the incremental route after
-  DRT-1231, has not been seen to finish on the top, and a full detailed route of the top takes about
-  75 minutes at 12 threads.
-- The ECO stage's extraction found 3 nets over the slew limit where sign-off counted 51 pins on the same
-  routed top (run 19); the difference is not analysed.
+- The top is not signed off. Run 20's sign-off misses setup by 14.2 ps at SS over 52 endpoints, the
+  worst from port 1's fence flag through 22 SLVT cells to port 3's ordered output register. The ECO
+  stage's repair was held to sizing and threshold swaps and stopped at -20.5 ps; commit 2acec3a gives it
+  all its moves and a 5 ps margin at the top, and has not run. The rerun of the ECO stage takes about
+  two hours, most of it the full reroute.
+- Flat timing across both levels misses hold by 7.6 ps at FF on crossbar outputs into bank 3, which the
+  top's run with the bank's views passes; the top's ECO hold margin of 2 ps does not cover the
+  difference at the bank inputs.
 - `make signoff` has not been run from a clean checkout in one command.
-- Clock skew across both levels is 105.2 ps at SS against 100 (run 17, extracted, before the ECO stage),
-  95.3 ps at FF; `make check-clock-tree` has not run on runs 18 and 19.
+- Clock skew across both levels is 112.3 ps at SS against 100 (run 20, extracted), 83.5 ps at FF. The
+  bank clock pins arrive from 185.6 ps (`u_bank2`, whose buffer stands 127 um away) to 240.7 ps.
 - `ctu_top` is 66,690 cells without buffers and ties against a planned 32,000 and the 1.5 times limit of
   the `size` check; the ungated heads added 3,766.
 - The workload carries 3.66 headers a cycle against 4.0. Three quarters of the loss is pass 1's losers,
