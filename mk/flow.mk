@@ -24,10 +24,11 @@ flow_steps_place := do-place
 flow_steps_cts := do-cts
 flow_steps_grt := do-grt
 flow_steps_route := do-5_2_route
-# the top's ECO stage keeps a setup margin for its full reroute; the bank's
-# makes no edit and keeps its signed-off database
+# the top's ECO stage keeps a setup margin for its full reroute and a hold
+# margin at the bank inputs; the bank's makes no edit and keeps its signed-off
+# database
 flow_steps_eco = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-  $(if $(filter ctu_top,$(1)),ECO_SETUP_MARGIN=5) do-5_route.sdc
+  $(if $(filter ctu_top,$(1)),ECO_SETUP_MARGIN=5 ECO_PARTITION=ctu_bank ECO_PARTITION_HOLD_MARGIN=20) do-5_route.sdc
 flow_steps_finish := do-finish do-gds
 
 flow_result_synth := 1_synth.odb

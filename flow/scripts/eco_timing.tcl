@@ -36,20 +36,44 @@ puts "eco: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cm
 # hold: a buffer before each failing endpoint, up to three deep, where the
 # endpoint's setup has room for one at the slow corner
 set eco_hold_setup_room 40.0
-set hold_endpoints [eco_endpoints min $eco_hold_margin]
-puts "eco: [llength $hold_endpoints] endpoints under the hold margin"
+set hold_endpoints [dict create]
+foreach name [eco_endpoints min $eco_hold_margin] {
+  dict set hold_endpoints $name $eco_hold_margin
+}
+
+# a partition's input keeps a wider margin: its timing view read hold 14 ps
+# better than flat timing with both netlists at the fast corner (run 20,
+# u_bank3 xin_index[4]: +6.5 ps with the view, -7.7 ps flat)
+if {[info exists ::env(ECO_PARTITION)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(ECO_PARTITION)} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if {[eco_endpoint_slack [get_pins $name] min] < $::env(ECO_PARTITION_HOLD_MARGIN)} {
+        dict set hold_endpoints $name $::env(ECO_PARTITION_HOLD_MARGIN)
+      }
+    }
+  }
+}
+puts "eco: [dict size $hold_endpoints] endpoints under the hold margin"
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set buffered 0
-foreach name $hold_endpoints {
+dict for {name margin} $hold_endpoints {
   set endpoint [get_pins $name]
   set slack [eco_endpoint_slack $endpoint min]
   set depth 0
-  while {$slack < $eco_hold_margin && $depth < 3} {
+  while {$slack < $margin && $depth < 3} {
     if {[eco_endpoint_slack $endpoint max] < $eco_hold_setup_room} {
       puts "eco: hold at $name left, no setup room for a buffer"
       break
     }
-    set location [[[sta::sta_to_db_pin $endpoint] getInst] getLocation]
+    set iterm [sta::sta_to_db_pin $endpoint]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set location [lrange [$iterm getAvgXY] 1 2]
+    } else {
+      set location [[$iterm getInst] getLocation]
+    }
     set buffer_name eco_hold_$buffered
     insert_buffer -buffer_cell $eco_hold_buffer -net [get_nets -of_objects $endpoint] -load_pins [list $name] \
       -location [list [expr {double([lindex $location 0]) / $units}] [expr {double([lindex $location 1]) / $units}]] \
