@@ -28,7 +28,7 @@ flow_steps_route := do-5_2_route
 # margin at the bank inputs; the bank's makes no edit and keeps its signed-off
 # database
 flow_steps_eco = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-  $(if $(filter ctu_top,$(1)),ECO_SETUP_MARGIN=5 ECO_PARTITION=ctu_bank ECO_PARTITION_HOLD_MARGIN=20) do-5_route.sdc
+  $(if $(filter ctu_top,$(1)),ECO_SETUP_MARGIN=10 ECO_PARTITION=ctu_bank ECO_PARTITION_HOLD_MARGIN=20) do-5_route.sdc
 flow_steps_finish := do-finish do-gds
 
 flow_result_synth := 1_synth.odb

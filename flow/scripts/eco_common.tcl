@@ -6,8 +6,12 @@ proc extract {odb spef} {
   set ::env(ECO_ODB) $odb
   set ::env(ECO_SPEF) $spef
   exec $::env(OPENROAD_EXE) -no_init -exit $::eco_extract >@ stdout 2>@ stderr
-  # read once without a corner, the wires reached the slow corner alone: the
-  # bank's fast hold read 3.8 ps against 6.5 ps with a read for each corner
+  read_extraction $spef
+}
+
+# read once without a corner, the wires reached the slow corner alone: the
+# bank's fast hold read 3.8 ps against 6.5 ps with a read for each corner
+proc read_extraction {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }

@@ -21,15 +21,23 @@ proc eco_endpoints {side margin} {
   return $names
 }
 
-# setup: the repairer on the extracted wires with all its moves, since every
-# wire is routed again after any edit. Held to sizing and threshold swaps, it
-# stopped at -20.5 ps over 56 endpoints on run 20's top, whose worst path runs
-# through 22 SLVT cells, eight of them buffers. The top's margin covers the
-# reroute, which moved the worst slack by 6 ps there
+# setup: sizing and threshold swaps in rounds, each judged on the extraction.
+# The repairer gives the nets of a cell it changes wire-load parasitics
+# (EST-0027), which have no wire here: with all its moves it read +5.7 ps and
+# the rerouted top -28.5 ps (run 21). A cell's size leaves its nets' wires
+# as they were, so reading the extraction again after a round times them
+# right, and the next round goes on from there
 set setup_endpoints [eco_endpoints max $eco_setup_margin]
 puts "eco: [llength $setup_endpoints] endpoints under the setup margin"
-if {[llength $setup_endpoints]} {
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+set round 0
+while {[llength $setup_endpoints] && $round < 4} {
+  incr round
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "sizeup,vt_swap" -skip_pin_swap
+  set estimated [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  read_extraction $spef
+  set setup_endpoints [eco_endpoints max $eco_setup_margin]
+  puts [format "eco: setup round %d, worst slack %.1f ps on the repairer's wires, %.1f ps extracted, %d endpoints under the margin" \
+    $round $estimated [sta::time_sta_ui [sta::worst_slack_cmd max]] [llength $setup_endpoints]]
 }
 puts "eco: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps after repair"
 
