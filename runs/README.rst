@@ -198,10 +198,21 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
    * - `20 <20_top_eco_route.rst>`_
      - ``ctu_top`` from its floorplan, ties kept, through the ECO stage
      - GDS and ``signoff run``: ``SIGNOFF FAIL``, open on ``slack``, ``size``, ``goals``, ``record``
-     - -0.29 after the tree, +0.04 at global route (flow mode), -20.5 on the ECO stage's extraction
-       after its repair, -14.2 extracted after its reroute (``func``, 52 endpoints)
+     - -0.29 after the tree, +0.04 at global route (flow mode), -20.5 in the ECO stage after its
+       repair (timed without the changed cells' wires, see run 21), -14.2 extracted after its reroute
+       (``func``, 52 endpoints)
      - -261 extracted (``func``)
      - -71.1 after the tree, +9.23 at global route (flow mode), passes extracted at every corner
      - 0; 0 routing violations after the ECO reroute
      - 71,849 with banks and SRAMs (79%) after placement
      - 83,781 standard cells routed
+   * - `21 <21_top_eco_repair.rst>`_
+     - ``ctu_top``, run 20's route through the ECO stage again, all repair moves, bank input hold margin
+     - GDS and ``signoff run``: ``SIGNOFF OPEN``, open on ``slack``, ``size``, ``goals``, ``record``
+     - -36.1 extracted before the ECO stage, +5.7 in it after its repair (timed without the changed
+       cells' wires), -28.5 extracted after its reroute (``func``, 443 endpoints)
+     - -3,594 extracted (``func``)
+     - +3.6 extracted (flow mode); passes at every corner; flat +4.7 at FF
+     - 0; 0 routing violations after the ECO reroute
+     - as run 20
+     - 83,795 standard cells routed

@@ -1,0 +1,89 @@
+Top ECO stage with the repairer's full moves
+============================================
+
+Run 21 took run 20's routed top (same floorplan, placement, tree and route) through the ECO stage
+again, at 12 threads, with two changes: the setup repair used all of the repairer's moves with 5 ps of
+margin (commit 2acec3a), and bank inputs kept 20 ps of hold margin (commit 04da8ba), against run 20's
+flat hold miss at FF. The bank's ECO stage ran again with the new scripts, made no edit and wrote the
+same database, so nothing below it ran again.
+
+Bank input hold
+---------------
+
+A scratch session on run 20's routed top with the bank's fast view read hold at
+``u_bank3/xin_index[4]`` as +6.5 ps, where flat timing with both netlists read -7.7 ps on the same
+path: the view puts the bank's clock 14 ps earlier than its own netlist does. Every other bank input
+had at least 18.3 ps in the view. The ECO stage now buffers each bank input under 20 ps; on run 21
+that was 12 inputs, ten of them on bank 3 and two on bank 0, with one buffer each and two at
+``xin_index[4]``.
+
+ECO stage
+---------
+
+.. code-block:: text
+
+   eco: 640 endpoints under the setup margin
+   eco: worst setup slack 5.7 ps after repair
+   eco: 24 endpoints under the hold margin
+   eco: 25 hold buffers
+   eco: 97 cells new, resized or moved, 258 nets on them
+
+The repairer resized 69 cells (15 up, 54 threshold swaps), swapped pins on 27 and cloned one. The
+reroute took 1 h 24 min at 12 threads, five passes (38,369, 6,500, 4,693, 187, 20, 0), 797,292 um and
+1,011,460 vias, with no antenna violation. Its extraction read setup -28.5 ps and hold +3.6 ps.
+
+The repair's +5.7 ps did not hold. It logged ``EST-0027 no estimated parasitics. Using wire load
+models``: every net on a cell that the repairer changes loses its extracted wire and is timed with
+none, so the repairer saw most of its gains on wires it had taken away (its worst slack went from
+-44.3 to -17.2 ps after four resizes and four pin swaps). The same database read -36.1 ps before the
+stage and -28.5 ps after it, both on extracted wires at SS in one session. Run 20's -20.5 ps after its repair was read the same
+way.
+
+A scratch session on run 20's routed database (``5_2_route.odb`` with its own extraction) tried the
+remedy: sizing and threshold swaps only, which keep every wire, and the extraction read again after
+each round. The first round resized 406 cells and read +5.6 ps on the repairer's wires and +2.6 ps on
+the extraction; the second read +5.5 ps on both. Commit 775a28e puts these rounds into the ECO stage,
+with 10 ps of margin at the top.
+
+Sign-off
+--------
+
+``signoff run`` at 10 jobs took 47 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ctu_top (not signed off): 26 passed; open: size, slack, goals, record; not applicable:
+   frozen, antenna, rebuilt, faults
+
+   OPEN  slack   setup/func/SS: -0.028521 ns, g_port[1].u_containment.fenced/QN to u_crossbar.xin_hdr[474]/D;
+                 443 of 33774 endpoints miss, by 3.594 ns in all
+
+No check failed. The worst path ends in a 34 fF wire of 160 um from an ``OR3x4`` to a crossbar header
+register, and its capture flop is clocked 65 ps before its launch flop. Hold passed at every corner and
+mode; ``drc`` (189 of 945 windows), ``lvs``, ``equiv``, ``gatesim``, ``ir``, ``clocks``,
+``electrical``, ``mutants`` (survivor 92, already listed) and ``levels`` passed. Sign-off folder:
+``build/signoff/ctu_top`` (not committed).
+
+Own checks
+----------
+
+.. code-block:: text
+
+   scan_shift ctu_top: 24 chains, 45150 scan flops, all passed
+   PASS SLVT 8.3% (6990 of 83795 cells), at most 32%
+   FAIL clock skew: 113.9 ps, at most 100 ps          (slow; insertion 480.1 ps)
+   PASS clock skew: 84.5 ps, at most 100 ps           (fast; insertion 309.1 ps)
+   FAIL flat setup func slow: worst slack -28.5 ps
+   PASS flat hold func fast: worst slack 4.7 ps
+   PASS flat hold shift fast: worst slack 4.7 ps
+
+Flat hold passes at both corners in both modes with the bank input margin. ``check-lookup-latency``
+ran before the sign-off had written its report and failed on the missing file; run again after it, it
+passed (7 cycles at every bank).
+
+Layout
+------
+
+.. image:: 21_top_route.png
+
+The routed top after its ECO stage (``6_final.gds`` of this run, drawn by ``flow/scripts/layout_image.py``).

@@ -6,7 +6,7 @@ tag on the completions that come back, holds posted writes behind earlier unorde
 port, and fences a port whose link goes down. It is built in ASAP7 at 1.06 GHz (943 ps) as the top level
 `ctu_top` with four copies of the hardened partition `ctu_bank` and twelve SRAMs.
 
-![ctu_top routed after its ECO stage, run 20](runs/20_top_route.png)
+![ctu_top routed after its ECO stage, run 21](runs/21_top_route.png)
 
 The specification is in `doc/` (reStructuredText): `doc/specification.rst` is the plan with its
 floorplan, clocking and derived budgets, `doc/interface.rst` defines everything seen at the ports and
@@ -22,7 +22,9 @@ frozen at commit e3c6e2a (see the specification's RTL freeze) and has changed on
 test (commit 81502d8). The top is not signed off. Run 20 built it from its floorplan, with rows in the band alone
 and its tie cells kept, through the ECO stage, which routes every wire again after its edits, to GDS.
 Its sign-off missed only setup, by 14.2 ps at 52 endpoints, besides the standing size and throughput
-rows; hold, slew, clock slew, IR drop, gate-level simulation, LVS and DRC passed.
+rows; hold, slew, clock slew, IR drop, gate-level simulation, LVS and DRC passed. Run 21 took the same
+route through the ECO stage again: its sign-off ended `SIGNOFF OPEN` with no failed check, setup
+-28.5 ps at 443 endpoints being the one timing miss, and flat hold across both levels now passes.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,8 +34,8 @@ rows; hold, slew, clock slew, IR drop, gate-level simulation, LVS and DRC passed
 | bank utilization after placement | 53% | 53.4% (05a2ffe), 53% (after the second review); 55.2% routed (`make check-utilization` fails) | runs 02, 14, 16 |
 | SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 15.0% routed (run 16); top 8.6% routed | runs 03, 16, 20 |
 | bank insertion delay, SS | 280 ps budget | 168 to 200 ps extracted (05a2ffe), 168 to 203 ps in the views of the second review's bank | runs 10, 16 |
-| top insertion and skew | 595 ps and 100 ps across both levels | extracted: at most 480.4 ps with a skew of 112.3 ps at SS (miss), 309.2 ps and 83.5 ps at FF (`make check-clock-tree`) | run 20 |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: setup -14.2 ps at 52 endpoints (SS); hold, slew, clock slew, IR drop, gate-level simulation, LVS, DRC and equivalence pass; size and throughput open | run 20 |
+| top insertion and skew | 595 ps and 100 ps across both levels | extracted: at most 480.1 ps with a skew of 113.9 ps at SS (miss), 309.1 ps and 84.5 ps at FF (`make check-clock-tree`) | run 21 |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, no check failed: setup -28.5 ps at 443 endpoints (SS); hold, slew, clock slew, IR drop, gate-level simulation, LVS, DRC and equivalence pass; size and throughput open (run 21); run 20 missed setup by 14.2 ps at 52 endpoints | runs 20, 21 |
 | lookup latency, every bank | at most 7 cycles | 7 at banks 0 to 3 | bench `test=workload` |
 | throughput, four egress streams | 4.0 headers a cycle | 3.66 (miss) | bench `test=workload` |
 | posted writes, n = 2 pattern of the review | 0.47 a cycle | 0.50 | bench `test=ordering` |
@@ -44,17 +46,17 @@ rows; hold, slew, clock slew, IR drop, gate-level simulation, LVS and DRC passed
 
 ### Open
 
-- The top is not signed off. Run 20's sign-off misses setup by 14.2 ps at SS over 52 endpoints, the
-  worst from port 1's fence flag through 22 SLVT cells to port 3's ordered output register. The ECO
-  stage's repair was held to sizing and threshold swaps and stopped at -20.5 ps; commit 2acec3a gives it
-  all its moves and a 5 ps margin at the top, and has not run. The rerun of the ECO stage takes about
-  two hours, most of it the full reroute.
-- Flat timing across both levels misses hold by 7.6 ps at FF on crossbar outputs into bank 3, which the
-  top's run with the bank's views passes; the top's ECO hold margin of 2 ps does not cover the
-  difference at the bank inputs.
+- The top is not signed off. Run 21's sign-off misses setup by 28.5 ps at SS over 443 endpoints, the
+  worst from port 1's fence flag to a crossbar header register, clocked 65 ps before the launch flop.
+  The ECO stage's repair had read +5.7 ps: the repairer times the nets of every cell it changes
+  without their wires (EST-0027), so runs 20 and 21 repaired on wires they did not have. Commit
+  775a28e repairs by sizing and threshold swaps only, which keep every wire, and reads the extraction
+  again after each round. Its first run (run 22) read -19.1 ps after its first round and was stopped
+  before its reroute, since it could not end before this stop; it is not a record.
 - `make signoff` has not been run from a clean checkout in one command.
-- Clock skew across both levels is 112.3 ps at SS against 100 (run 20, extracted), 83.5 ps at FF. The
-  bank clock pins arrive from 185.6 ps (`u_bank2`, whose buffer stands 127 um away) to 240.7 ps.
+- Clock skew across both levels is 113.9 ps at SS against 100 (run 21, extracted), 84.5 ps at FF. The
+  bank clock pins arrive from 184.9 ps (`u_bank2`) to 240.4 ps (`u_bank0`); `u_bank2`'s pin hangs two
+  buffers below the root, `u_bank1`'s three, and those of `u_bank0` and `u_bank3` four.
 - `ctu_top` is 66,690 cells without buffers and ties against a planned 32,000 and the 1.5 times limit of
   the `size` check; the ungated heads added 3,766.
 - The workload carries 3.66 headers a cycle against 4.0. Three quarters of the loss is pass 1's losers,
