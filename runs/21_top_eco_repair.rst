@@ -39,11 +39,53 @@ none, so the repairer saw most of its gains on wires it had taken away (its wors
 stage and -28.5 ps after it, both on extracted wires at SS in one session. Run 20's -20.5 ps after its repair was read the same
 way.
 
-A scratch session on run 20's routed database (``5_2_route.odb`` with its own extraction) tried the
-remedy: sizing and threshold swaps only, which keep every wire, and the extraction read again after
-each round. The first round resized 406 cells and read +5.6 ps on the repairer's wires and +2.6 ps on
-the extraction; the second read +5.5 ps on both. Commit 775a28e puts these rounds into the ECO stage,
-with 10 ps of margin at the top.
+Scratch repair trials
+---------------------
+
+Scratch sessions on run 20's routed database (``5_2_route.odb`` with its own extraction, -36.1 ps at
+SS) tried the remedy: sizing and threshold swaps, which keep every wire, with the extraction read
+again after each round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corners
+     - Margin
+     - Moves
+     - Round 1, repairer / extraction
+     - Round 2
+   * - slow
+     - 5 ps
+     - sizing, threshold swaps; 11 pin swaps not barred
+     - +5.6 / +2.6 ps, 406 resized
+     - +5.5 ps
+   * - slow
+     - 10 ps
+     - sizing, threshold swaps, no pin swaps
+     - -19.1 / -19.1 ps, 599 resized
+     - -19.1 ps
+   * - slow and fast
+     - 10 ps
+     - sizing, threshold swaps, no pin swaps
+     - -19.1 / -19.1 ps, 600 resized
+     - not run
+
+The first trial's figures do not stand: reading the extraction again after pin swaps gave 176
+``STA-1651`` warnings (a swapped pin no longer on its net), so the swapped nets were timed without
+their wires. Without pin swaps, sizing stops at -19.1 ps on the path from port 1's fence flag to
+``g_port[3].u_ingress.u_ordered.out_data[44]``, whatever the corners loaded. That path crosses the
+die through 23 cells, two of whose stages take 72 ps each, most of it wire, and its capture flop is
+clocked 55 ps before its launch flop.
+
+Commit 775a28e puts these rounds into the ECO stage (10 ps of margin at the top). Its first run on
+the top read -19.1 ps after round 1 (656 resized, 220 endpoints under the margin) and was stopped in
+round 2, as it could not reach GDS before the end of this stop; it is not a record.
+
+A further scratch session on the same database, with both corners, grouped the 462 endpoints under
+zero slack by the clock leaf that drives them: 129 leaves. On 84 of them, holding 269 of the
+endpoints, the leaf could be clocked later by its worst setup miss within both the hold slack of its
+flops at FF and the setup slack of the paths they launch at SS. Useful skew on those leaves, with
+sizing for the rest, is the next ECO step; it has not been written.
 
 Sign-off
 --------

@@ -51,8 +51,10 @@ route through the ECO stage again: its sign-off ended `SIGNOFF OPEN` with no fai
   The ECO stage's repair had read +5.7 ps: the repairer times the nets of every cell it changes
   without their wires (EST-0027), so runs 20 and 21 repaired on wires they did not have. Commit
   775a28e repairs by sizing and threshold swaps only, which keep every wire, and reads the extraction
-  again after each round. Its first run (run 22) read -19.1 ps after its first round and was stopped
-  before its reroute, since it could not end before this stop; it is not a record.
+  again after each round; timed right, sizing stops at -19.1 ps on run 20's route, on a path across
+  the die from port 1's fence flag to port 3's ordered output register (run 21, scratch trials). Its
+  first run on the top was stopped before its reroute and is not a record. Sizing alone will not close
+  the top; the clock skew on these paths (55 to 65 ps against them) and the path itself are next.
 - `make signoff` has not been run from a clean checkout in one command.
 - Clock skew across both levels is 113.9 ps at SS against 100 (run 21, extracted), 84.5 ps at FF. The
   bank clock pins arrive from 184.9 ps (`u_bank2`) to 240.4 ps (`u_bank0`); `u_bank2`'s pin hangs two
