@@ -84,8 +84,22 @@ round 2, as it could not reach GDS before the end of this stop; it is not a reco
 A further scratch session on the same database, with both corners, grouped the 462 endpoints under
 zero slack by the clock leaf that drives them: 129 leaves. On 84 of them, holding 269 of the
 endpoints, the leaf could be clocked later by its worst setup miss within both the hold slack of its
-flops at FF and the setup slack of the paths they launch at SS. Useful skew on those leaves, with
-sizing for the rest, is the next ECO step; it has not been written.
+flops at FF and the setup slack of the paths they launch at SS. A last scratch trial
+downsized each such leaf's driver (``BUFx12`` down to ``BUFx3`` at most), one leaf at a time, while
+the leaf's hold slack stayed over 2 ps, the setup slack of the paths it launches stayed positive and
+its sinks' slew under 75 ps. A driver swap keeps the wires, and reading the extraction again changed
+no figure. It resized 122 leaves, each moving its worst endpoint by 5 to 10 ps:
+
+.. code-block:: text
+
+   trial: start setup -36.1 tns -4104.3 hold -1.1
+   trial: 122 leaves resized
+   trial: after skew, extraction read again setup -38.9 tns -2262.3 hold -1.8
+
+The total negative slack fell by nearly half, but the worst slack grew worse, since each leaf was
+judged alone, and a larger delay than a smaller driver gives needs inserted cells on estimated
+wires. Useful skew judged over all leaves together, with sizing, is the next ECO step; it has not
+been written.
 
 Sign-off
 --------

@@ -55,7 +55,9 @@ route through the ECO stage again: its sign-off ended `SIGNOFF OPEN` with no fai
   the die from port 1's fence flag to port 3's ordered output register (run 21, scratch trials). Its
   first run on the top was stopped before its reroute and is not a record. Sizing alone will not close
   the top; the clock skew on these paths (55 to 65 ps against them) and the path itself are next.
-- `make signoff` has not been run from a clean checkout in one command.
+- `make signoff` has not been run from a clean checkout in one command. The top alone takes about 5.5
+  hours from its floorplan to GDS at 12 threads (runs 20 and 21), the bank about 1.5 hours and the two
+  sign-off runs about an hour, so the rebuild has run in stages, each from the stamps of the last.
 - Clock skew across both levels is 113.9 ps at SS against 100 (run 21, extracted), 84.5 ps at FF. The
   bank clock pins arrive from 184.9 ps (`u_bank2`) to 240.4 ps (`u_bank0`); `u_bank2`'s pin hangs two
   buffers below the root, `u_bank1`'s three, and those of `u_bank0` and `u_bank3` four.
