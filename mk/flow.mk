@@ -25,10 +25,13 @@ flow_steps_cts := do-cts
 flow_steps_grt := do-grt
 flow_steps_route := do-5_2_route
 # the top's ECO stage keeps a setup margin for its full reroute and a hold
-# margin at the bank inputs; the bank's makes no edit and keeps its signed-off
-# database
+# margin at the bank inputs, and clocks its early leaves within 95 ps of the
+# bank's latest registers, which sit 239.7 ps behind the bank's clock pin
+# (bank clock-tree check, slow corner, run 21); the bank's makes no edit and
+# keeps its signed-off database
 flow_steps_eco = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-  $(if $(filter ctu_top,$(1)),ECO_SETUP_MARGIN=10 ECO_PARTITION=ctu_bank ECO_PARTITION_HOLD_MARGIN=20) do-5_route.sdc
+  $(if $(filter ctu_top,$(1)),ECO_SETUP_MARGIN=10 ECO_PARTITION=ctu_bank ECO_PARTITION_HOLD_MARGIN=20 \
+    ECO_PARTITION_INSERTION=239.7 ECO_SKEW_LIMIT=95) do-5_route.sdc
 flow_steps_finish := do-finish do-gds
 
 flow_result_synth := 1_synth.odb
@@ -50,7 +53,7 @@ flow_scripts_grt = flow/scripts/pre_global_route.tcl flow/scripts/supply_connect
   $(if $(filter ctu_top,$(1)),flow/scripts/top_post_global_route.tcl)
 flow_scripts_route :=
 flow_scripts_eco := flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl \
-  flow/scripts/eco_clock_slew.tcl \
+  flow/scripts/eco_clock_slew.tcl flow/scripts/eco_skew.tcl \
   flow/scripts/eco_timing.tcl
 flow_scripts_finish :=
 

@@ -180,6 +180,9 @@ foreach line $lines {
     slow [format %.1f $slow] -> [format %.1f [worst_load_slew $net]] ps against [format %.1f $goal]"
 }
 
+if {[info exists ::env(ECO_SKEW_LIMIT)]} {
+  source [file join [file dirname [info script]] eco_skew.tcl]
+}
 source [file join [file dirname [info script]] eco_timing.tcl]
 
 # only new and resized cells move in legalization; moved neighbours had sent

@@ -21,7 +21,7 @@ proc eco_endpoints {side margin} {
   return $names
 }
 
-# setup: sizing and threshold swaps in rounds, each judged on the extraction.
+# setup: sizing and threshold swaps in two rounds, each judged on the extraction.
 # The repairer gives the nets of a cell it changes wire-load parasitics
 # (EST-0027), which have no wire here: with all its moves it read +5.7 ps and
 # the rerouted top -28.5 ps (run 21). A cell's size leaves its nets' wires
@@ -30,14 +30,18 @@ proc eco_endpoints {side margin} {
 set setup_endpoints [eco_endpoints max $eco_setup_margin]
 puts "eco: [llength $setup_endpoints] endpoints under the setup margin"
 set round 0
-while {[llength $setup_endpoints] && $round < 4} {
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+while {[llength $setup_endpoints] && $round < 2} {
   incr round
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "sizeup,vt_swap" -skip_pin_swap
   set estimated [sta::time_sta_ui [sta::worst_slack_cmd max]]
   read_extraction $spef
   set setup_endpoints [eco_endpoints max $eco_setup_margin]
+  set previous $worst
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
   puts [format "eco: setup round %d, worst slack %.1f ps on the repairer's wires, %.1f ps extracted, %d endpoints under the margin" \
-    $round $estimated [sta::time_sta_ui [sta::worst_slack_cmd max]] [llength $setup_endpoints]]
+    $round $estimated $worst [llength $setup_endpoints]]
+  if {$worst < $previous + 0.5} break
 }
 puts "eco: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps after repair"
 
