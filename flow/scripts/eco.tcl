@@ -45,6 +45,13 @@ proc worst_load_slew {net} {
   return $worst
 }
 
+# sizes change through the database, which keeps the net's extracted wire;
+# the repairer's replace_cell dropped it, and the upsized clock leaves then
+# read 8 ps early (worst setup -44.3 ps against -36.1 ps, run 21)
+proc eco_resize {inst cell} {
+  [sta::sta_to_db_inst $inst] swapMaster [[ord::get_db] findMaster $cell]
+}
+
 # usable sizes of a cell's family and flavor above its own, smallest first
 proc larger_sizes {inst} {
   set cell [get_name [get_lib_cells -of_objects $inst]]
@@ -100,7 +107,7 @@ dict for {name net} $nets {
   set cell [get_name [get_lib_cells -of_objects $inst]]
   set fixed 0
   foreach size [larger_sizes $inst] {
-    replace_cell $inst $size
+    eco_resize $inst $size
     if {[worst_load_slew $net] <= $slew_target} {
       set fixed 1
       break
@@ -112,7 +119,7 @@ dict for {name net} $nets {
   # a wire too long for any driver: the far half of the loads gets a buffer at
   # its centre, or a lone load one halfway along, judged by the extraction at
   # the end; a buffer's own size stands in for a gate's
-  replace_cell $inst $cell
+  eco_resize $inst $cell
   set buffer_cell [expr {[string match BUF* $cell] ? $cell : "BUFx4_ASAP7_75t_L"}]
   set origin [[sta::sta_to_db_inst $inst] getLocation]
   set loads {}
@@ -173,7 +180,7 @@ foreach line $lines {
     continue
   }
   foreach size $sizes {
-    replace_cell $inst $size
+    eco_resize $inst $size
     if {[worst_load_slew $net] <= $goal} break
   }
   puts "eco: clock [get_full_name $net] [format %.1f $typical] ps typical, driver $cell -> [get_name [get_lib_cells -of_objects $inst]],\

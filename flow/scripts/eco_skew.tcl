@@ -8,7 +8,7 @@ set skew_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_
 set skew_hold_keep 4.0
 set skew_hold_floor -10.0
 set skew_hold_setup_room 60.0
-set skew_step 3.0
+set skew_step 8.0
 set skew_cells {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 
 # the bank's own insertion from its clock pin (sign-off clock-tree check of
@@ -89,25 +89,13 @@ proc skew_insert {name cell parent driver_input location} {
   $iterm connect $net
 }
 
-proc skew_undo {name parent driver_input} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  set net [$block findNet ${name}_net]
-  set iterm [sta::sta_to_db_pin $driver_input]
-  $iterm disconnect
-  foreach term [$inst getITerms] { $term disconnect }
-  $iterm connect $parent
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-}
-
 set skew_buffers 0
 foreach pass {1 2} {
   set changed 0
   dict for {name sinks} $leaves {
     lassign [skew_leaf_state $sinks] early capture launch hold hold_bufferable
     set need [expr {max($skew_setup_margin - $capture, $skew_floor - $early)}]
-    if {$need < $skew_step || $launch < $skew_setup_margin + $skew_step || $hold < $skew_hold_keep} continue
+    if {$need < $skew_step || $launch < $skew_setup_margin + $skew_step || $hold < $skew_hold_keep + $skew_step / 2} continue
 
     set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
     set driver_inst [get_cells -of_objects $driver]
@@ -118,10 +106,16 @@ foreach pass {1 2} {
     skew_insert $buffer [lindex $skew_cells 0] $parent $driver_input $location
     set kept ""
     set kept_delay 0
+    set fastest ""
+    set fastest_delay 1e9
     foreach cell $skew_cells {
       [[ord::get_db_block] findInst $buffer] swapMaster [[ord::get_db] findMaster $cell]
       lassign [skew_leaf_state $sinks] after_early after_capture after_launch after_hold after_bufferable
       set delay [expr {$after_early - $early}]
+      if {$delay < $fastest_delay} {
+        set fastest $cell
+        set fastest_delay $delay
+      }
       if {$delay > $kept_delay && $delay <= $need + 2.0 && $after_launch >= $skew_setup_margin &&
           $after_hold >= $skew_hold_keep && $after_bufferable >= $skew_hold_floor} {
         set kept $cell
@@ -129,8 +123,8 @@ foreach pass {1 2} {
       }
     }
     if {$kept eq ""} {
-      skew_undo $buffer $parent $driver_input
-      continue
+      set kept $fastest
+      set kept_delay $fastest_delay
     }
     [[ord::get_db_block] findInst $buffer] swapMaster [[ord::get_db] findMaster $kept]
     lassign [skew_leaf_state $sinks] after_early after_capture after_launch after_hold after_bufferable
@@ -143,3 +137,10 @@ foreach pass {1 2} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   if {!$changed} break
 }
+
+# a buffer once placed stays: taking it out again left the driver's pin
+# without its extracted wire, 5 ps early, and one such pass read -906 ps
+# (run 22, first try). The extraction is read again for the edits' parents
+read_extraction $spef
+puts [format "eco: skew done, %d buffers, worst setup %.1f ps, worst hold %.1f ps on the extraction" $skew_buffers \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
