@@ -53,7 +53,7 @@ flow_scripts_grt = flow/scripts/pre_global_route.tcl flow/scripts/supply_connect
   $(if $(filter ctu_top,$(1)),flow/scripts/top_post_global_route.tcl)
 flow_scripts_route :=
 flow_scripts_eco := flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl \
-  flow/scripts/eco_clock_slew.tcl flow/scripts/eco_skew.tcl \
+  flow/scripts/eco_clock_slew.tcl flow/scripts/eco_skew.tcl flow/scripts/eco_register_skew.tcl \
   flow/scripts/eco_timing.tcl
 flow_scripts_finish :=
 

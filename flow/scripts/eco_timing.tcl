@@ -44,6 +44,7 @@ while {[llength $setup_endpoints] && $round < 2} {
   if {$worst < $previous + 0.5} break
 }
 puts "eco: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps after repair"
+source [file join [file dirname [info script]] eco_register_skew.tcl]
 
 # hold: a buffer before each failing endpoint, up to three deep, where the
 # endpoint's setup has room for one at the slow corner
