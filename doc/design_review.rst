@@ -72,7 +72,7 @@ Findings
      - serious
      - Every ready comes from a register, with a two-entry buffer per stream at stage 1.
      - top placement, the sign-off port budget check, ``+test=backpressure``; the routed top's ``slack``
-       check (run 17, whose misses stand in ``signoff/pending``)
+       check (runs 17 and 22, whose misses stand in ``signoff/pending``)
    * - 8
      - A 66 um band with M6 strap pairs every 5.4 um gives about 1,123 pin slots on M4 and M6 for 1,168
        west pins.

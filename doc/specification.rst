@@ -615,6 +615,15 @@ balances its port slices to this arrival, which is why insertion is capped. The 
 south edge up the SW-SE channel to the band's center and branches there to the four bank clock pins and
 the band.
 
+After routing, the top's ECO stage moves clock arrival where the extracted timing asks for it. A leaf
+whose registers capture a setup miss gets a buffer ahead of its driver, as far as the registers' own
+outputs keep their setup margin and their inputs keep their hold; an input that has setup room to spare
+may fall below hold, and is then buffered. The same step clocks every top register no earlier than
+95 ps before the latest bank register, which the bank's tree reaches 239.7 ps after its pin (run 21), so
+that the skew across both levels stays inside 100 ps. After sizing, a single register that still
+captures or launches a miss moves its clock pin to a clock net of the same gate within 25 um that
+arrives later or earlier.
+
 The top's storage flops sit behind clock gates, and the tree clocks each gate ahead of the free flops by
 the delay of the subtree below it. A gate's enable therefore has less than a cycle, and every enable
 comes from registers or from the banks' outputs. The heads of the ingress buffers are not gated: their

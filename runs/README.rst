@@ -216,3 +216,16 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
      - 0; 0 routing violations after the ECO reroute
      - as run 20
      - 83,795 standard cells routed
+   * - `22 <22_top_eco_skew.rst>`_
+     - ``ctu_top``, run 20's route through the ECO stage with useful skew, sizing rounds on the extraction
+       and single-register clock moves
+     - GDS and ``signoff run``: ``SIGNOFF FAIL`` on ``clocks`` (port skew) and ``electrical`` (slew), open on
+       ``slack``, ``size``, ``goals``, ``record``
+     - -44.3 extracted at the start of the ECO stage, -18.0 after skew and sizing, +11.1 after the
+       register moves (wires of changed nets not yet routed), -11.5 extracted after its reroute
+       (``func``, 24 endpoints)
+     - -87 extracted (``func``)
+     - -11.0 extracted at FF (49 scan-in pins of moved registers)
+     - 0; 0 routing violations after the ECO reroute
+     - as run 20
+     - 84,092 standard cells routed

@@ -6,7 +6,7 @@ tag on the completions that come back, holds posted writes behind earlier unorde
 port, and fences a port whose link goes down. It is built in ASAP7 at 1.06 GHz (943 ps) as the top level
 `ctu_top` with four copies of the hardened partition `ctu_bank` and twelve SRAMs.
 
-![ctu_top routed after its ECO stage, run 21](runs/21_top_route.png)
+![ctu_top routed after its ECO stage, run 22](runs/22_top_route.png)
 
 The specification is in `doc/` (reStructuredText): `doc/specification.rst` is the plan with its
 floorplan, clocking and derived budgets, `doc/interface.rst` defines everything seen at the ports and
@@ -25,6 +25,10 @@ Its sign-off missed only setup, by 14.2 ps at 52 endpoints, besides the standing
 rows; hold, slew, clock slew, IR drop, gate-level simulation, LVS and DRC passed. Run 21 took the same
 route through the ECO stage again: its sign-off ended `SIGNOFF OPEN` with no failed check, setup
 -28.5 ps at 443 endpoints being the one timing miss, and flat hold across both levels now passes.
+Run 22 took that route through the ECO stage with useful skew (clock leaves later by buffers ahead of
+their drivers, then single registers moved to a nearby clock net): setup -11.5 ps at 24 endpoints and
+hold -11.0 ps at 49 scan-in pins after its reroute; its sign-off also failed the slew limit at 27
+pins and the port clock skew at 11 port registers, both from the stage's new edits.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,8 +38,8 @@ route through the ECO stage again: its sign-off ended `SIGNOFF OPEN` with no fai
 | bank utilization after placement | 53% | 53.4% (05a2ffe), 53% (after the second review); 55.2% routed (`make check-utilization` fails) | runs 02, 14, 16 |
 | SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 15.0% routed (run 16); top 8.6% routed | runs 03, 16, 20 |
 | bank insertion delay, SS | 280 ps budget | 168 to 200 ps extracted (05a2ffe), 168 to 203 ps in the views of the second review's bank | runs 10, 16 |
-| top insertion and skew | 595 ps and 100 ps across both levels | extracted: at most 480.1 ps with a skew of 113.9 ps at SS (miss), 309.1 ps and 84.5 ps at FF (`make check-clock-tree`) | run 21 |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, no check failed: setup -28.5 ps at 443 endpoints (SS); hold, slew, clock slew, IR drop, gate-level simulation, LVS, DRC and equivalence pass; size and throughput open (run 21); run 20 missed setup by 14.2 ps at 52 endpoints | runs 20, 21 |
+| top insertion and skew | 595 ps and 100 ps across both levels | extracted: at most 481.5 ps with a skew of 102.9 ps at SS (miss; 113.9 in run 21), 309.7 ps and 76.8 ps at FF (`make check-clock-tree`) | runs 21, 22 |
+| top sign-off | `SIGNOFF PASS` | run 22: `SIGNOFF FAIL`, setup -11.5 ps at 24 endpoints, hold -11.0 ps at 49 (FF), 27 pins over the slew limit and port clock skew 49.0 against 47.2 ps from the ECO stage's new edits; IR drop, gate-level simulation, LVS, DRC and equivalence pass. Run 21: `SIGNOFF OPEN`, setup -28.5 ps at 443 endpoints, no failed check | runs 20 to 22 |
 | lookup latency, every bank | at most 7 cycles | 7 at banks 0 to 3 | bench `test=workload` |
 | throughput, four egress streams | 4.0 headers a cycle | 3.66 (miss) | bench `test=workload` |
 | posted writes, n = 2 pattern of the review | 0.47 a cycle | 0.50 | bench `test=ordering` |
@@ -46,21 +50,24 @@ route through the ECO stage again: its sign-off ended `SIGNOFF OPEN` with no fai
 
 ### Open
 
-- The top is not signed off. Run 21's sign-off misses setup by 28.5 ps at SS over 443 endpoints, the
-  worst from port 1's fence flag to a crossbar header register, clocked 65 ps before the launch flop.
-  The ECO stage's repair had read +5.7 ps: the repairer times the nets of every cell it changes
-  without their wires (EST-0027), so runs 20 and 21 repaired on wires they did not have. Commit
-  775a28e repairs by sizing and threshold swaps only, which keep every wire, and reads the extraction
-  again after each round; timed right, sizing stops at -19.1 ps on run 20's route, on a path across
-  the die from port 1's fence flag to port 3's ordered output register (run 21, scratch trials). Its
-  first run on the top was stopped before its reroute and is not a record. Sizing alone will not close
-  the top; the clock skew on these paths (55 to 65 ps against them) and the path itself are next.
+- The top is not signed off. Run 22 (run 20's route through the ECO stage with useful skew, sizing in
+  two rounds on the extraction and single-register clock moves) misses setup by 11.5 ps at SS over 24
+  endpoints, the worst from port 0's fence flag to port 2's ordered output register, and hold by
+  11.0 ps at FF over 49 scan-in pins of registers that the stage moved to later leaves. The stage read
+  +11.1 ps before its reroute, with the moved pins and the skew buffers' short nets timed without wire.
+  Hold buffers on those scan-in pins, which have several hundred ps of setup room, and the last setup
+  paths are work for an ECO on the routed database; it has not been written. Run 22 also broke the
+  slew limit at 27 pins (behind a net that the stage split, judged without wire) and the port clock
+  skew at 11 port registers (49.0 against 47.2 ps), which the useful skew does not yet respect.
 - `make signoff` has not been run from a clean checkout in one command. The top alone takes about 5.5
   hours from its floorplan to GDS at 12 threads (runs 20 and 21), the bank about 1.5 hours and the two
   sign-off runs about an hour, so the rebuild has run in stages, each from the stamps of the last.
-- Clock skew across both levels is 113.9 ps at SS against 100 (run 21, extracted), 84.5 ps at FF. The
-  bank clock pins arrive from 184.9 ps (`u_bank2`) to 240.4 ps (`u_bank0`); `u_bank2`'s pin hangs two
-  buffers below the root, `u_bank1`'s three, and those of `u_bank0` and `u_bank3` four.
+- Clock skew across both levels is 102.9 ps at SS against 100 (run 22, extracted; 113.9 ps in run 21),
+  76.8 ps at FF. The ECO stage clocks the top's early leaves later, up to 95 ps before the latest bank
+  register, but some lacked the hold or launch room, and the earliest top register stays at 378.5 ps.
+  The bank clock pins arrive from 184.9 ps (`u_bank2`) to 240.4 ps (`u_bank0`); `u_bank2`'s pin hangs
+  two buffers below the root, `u_bank1`'s three, and those of `u_bank0` and `u_bank3` four, and the
+  tree aims them with a bank insertion of 183 ps where the bank's tree now takes 213 to 240 ps.
 - `ctu_top` is 66,690 cells without buffers and ties against a planned 32,000 and the 1.5 times limit of
   the `size` check; the ungated heads added 3,766.
 - The workload carries 3.66 headers a cycle against 4.0. Three quarters of the loss is pass 1's losers,
