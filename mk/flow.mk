@@ -5,7 +5,8 @@ FLOW_BUILD := $(CURDIR)/build/flow
 FLOW_CORES_ctu_bank := 8
 FLOW_CORES_ctu_top := 12
 FLOW_LEVELS := ctu_bank ctu_top
-FLOW_STAGES := synth floorplan place cts grt route eco finish
+FLOW_STAGES_ctu_bank := synth floorplan place cts grt route eco finish
+FLOW_STAGES_ctu_top := synth floorplan place cts grt route eco repair finish
 
 # the platform sets DONT_USE_CELLS with '=', so the list goes on the command line;
 # DFFHQx4 has no scan twin, and SDFH stays usable so that repair can size scan flops
@@ -27,11 +28,18 @@ flow_steps_route := do-5_2_route
 # the top's ECO stage keeps a setup margin for its full reroute and a hold
 # margin at the bank inputs, and clocks its early leaves within 95 ps of the
 # bank's latest registers, which sit 239.7 ps behind the bank's clock pin
-# (bank clock-tree check, slow corner, run 21); the bank's makes no edit and
-# keeps its signed-off database
+# (bank clock-tree check, slow corner, run 21); its port registers stay within
+# 5% of the period of their mean (sign-off's port skew limit). The bank's
+# makes no edit and keeps its signed-off database
 flow_steps_eco = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
   $(if $(filter ctu_top,$(1)),ECO_SETUP_MARGIN=10 ECO_PARTITION=ctu_bank ECO_PARTITION_HOLD_MARGIN=20 \
-    ECO_PARTITION_INSERTION=239.7 ECO_SKEW_LIMIT=95) do-5_route.sdc
+    ECO_PARTITION_INSERTION=239.7 ECO_SKEW_LIMIT=95 ECO_PORT_SKEW_LIMIT=47.15 ECO_PORT_SKEW_MARGIN=8 \
+    ECO_RESULT=5_4_eco.odb) do-5_route.sdc
+# the top's repair mends what the extraction of its rerouted database still
+# misses, with an incremental route
+flow_steps_repair = run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair.tcl RUN_LOG_NAME_STEM=5_5_repair \
+  ECO_SETUP_MARGIN=3 ECO_PARTITION=ctu_bank ECO_PARTITION_HOLD_MARGIN=20 ECO_PARTITION_INSERTION=239.7 ECO_SKEW_LIMIT=95 \
+  ECO_PORT_SKEW_LIMIT=47.15 ECO_PORT_SKEW_MARGIN=4 do-5_route.sdc
 flow_steps_finish := do-finish do-gds
 
 flow_result_synth := 1_synth.odb
@@ -40,7 +48,8 @@ flow_result_place := 3_place.odb
 flow_result_cts := 4_cts.odb
 flow_result_grt := 5_1_grt.odb
 flow_result_route := 5_2_route.odb
-flow_result_eco := 5_route.odb
+flow_result_eco = $(if $(filter ctu_top,$(1)),5_4_eco.odb,5_route.odb)
+flow_result_repair := 5_route.odb
 flow_result_finish := 6_final.odb
 
 flow_scripts_synth :=
@@ -55,6 +64,8 @@ flow_scripts_route :=
 flow_scripts_eco := flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl \
   flow/scripts/eco_clock_slew.tcl flow/scripts/eco_skew.tcl flow/scripts/eco_register_skew.tcl \
   flow/scripts/eco_timing.tcl
+flow_scripts_repair := flow/scripts/repair.tcl flow/scripts/repair_round.tcl flow/scripts/repair_route.tcl \
+  flow/scripts/eco_common.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_register_skew.tcl
 flow_scripts_finish :=
 
 flow_previous_synth :=
@@ -64,7 +75,8 @@ flow_previous_cts := place
 flow_previous_grt := cts
 flow_previous_route := grt
 flow_previous_eco := route
-flow_previous_finish := eco
+flow_previous_repair := eco
+flow_previous_finish = $(if $(filter ctu_top,$(1)),repair,eco)
 
 # synthesis reads only these settings besides the RTL; the SDC, which it only
 # copies, is given to the floorplan afresh
@@ -93,7 +105,7 @@ $(call flow_stamps,$(1))/$(2).done: $(call flow_stamps,$(1))/$(2).inputs
 flow-$(1)-$(2): $(call flow_stamps,$(1))/$(2).done
 endef
 
-$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES_$(level)),$(eval $(call flow_stage,$(level),$(stage)))))
 
 # the bank's views for the top, one corner a session, from the stage named here;
 # the routed bank's GDS goes beside them

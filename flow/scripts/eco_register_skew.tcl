@@ -6,6 +6,7 @@
 set register_radius 25.0
 set register_gain 2.0
 set register_floor [expr {[info exists ::skew_floor] ? $::skew_floor : -1e9}]
+set register_moved [dict create]
 
 proc register_net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -87,6 +88,7 @@ foreach round {1 2 3} {
     lassign [[$iterm getInst] getLocation] x y
     lassign [register_state $inst] setup hold
     set arrival [get_property $clock arrival_max_rise]
+    set port [expr {[info exists ::port_pins] && [dict exists $::port_pins [get_full_name $clock]]}]
     set best $home
     set best_setup $setup
     dict for {candidate entry} $clock_nets {
@@ -98,7 +100,8 @@ foreach round {1 2 3} {
       lassign [register_state $inst] new_setup new_hold
       set new_arrival [get_property $clock arrival_max_rise]
       if {$new_setup > $best_setup + $register_gain && $new_hold >= min($hold, $eco_hold_margin + 2.0) &&
-          $new_arrival >= min($arrival, $register_floor)} {
+          $new_arrival >= min($arrival, $register_floor) &&
+          (!$port || ($new_arrival <= $::port_ceiling && $new_arrival >= 2 * $::port_mean - $::port_ceiling))} {
         set best $net
         set best_setup $new_setup
       }
@@ -111,6 +114,7 @@ foreach round {1 2 3} {
       lassign [register_state $inst] new_setup new_hold
       puts [format "eco: register %s from %s to %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, clock %.1f -> %.1f ps" \
         $name [$home getName] [$best getName] $setup $new_setup $hold $new_hold $arrival [get_property $clock arrival_max_rise]]
+      dict set register_moved $name 1
       incr moved
       incr register_moves
     }

@@ -20,11 +20,12 @@ global_connect
 if {![design_is_routed]} {
   error "eco: unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+set result $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_RESULT)] ? $::env(ECO_RESULT) : "5_route.odb"}]
+orfs_write_db $result
 
 # extracted again
 set spef $::env(ECO_SPEF)
-extract $::env(RESULTS_DIR)/5_route.odb $spef
+extract $result $spef
 set ::clock_tree_built 1
 read_sdc $::env(CTU_SDC_FILE)
 report_check_types -max_slew -max_capacitance -violators

@@ -25,6 +25,13 @@ if {[info exists ::env(ECO_PARTITION_INSERTION)]} {
   puts [format "eco: skew floor %.1f ps for the top's registers, latest partition pin %.1f ps" $skew_floor $latest]
 }
 
+# port registers stay within the port skew limit of their mean arrival; the
+# margin covers the mean's own move and the wire that the reroute adds
+set port_pins [port_register_clock_pins clk]
+set port_mean [mean_arrival $port_pins]
+set port_ceiling [expr {$port_mean + $::env(ECO_PORT_SKEW_LIMIT) - $::env(ECO_PORT_SKEW_MARGIN)}]
+puts [format "eco: %d port registers, mean clock %.1f ps, ceiling %.1f ps" [dict size $port_pins] $port_mean $port_ceiling]
+
 # leaves: nets of buffers that clock only top registers on clk
 set leaves [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -49,8 +56,13 @@ proc skew_leaf_state {sinks} {
   set launch 1e9
   set hold 1e9
   set hold_bufferable 1e9
+  set port_late -1e9
   foreach sink $sinks {
-    set early [expr {min($early, [get_property $sink arrival_max_rise])}]
+    set arrival [get_property $sink arrival_max_rise]
+    set early [expr {min($early, $arrival)}]
+    if {[dict exists $::port_pins [get_full_name $sink]]} {
+      set port_late [expr {max($port_late, $arrival)}]
+    }
     set inst [get_cells -of_objects $sink]
     foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
       if {[get_property $pin is_clock]} continue
@@ -70,7 +82,7 @@ proc skew_leaf_state {sinks} {
       if {$setup ne "" && $setup < 1e6} { set launch [expr {min($launch, $setup)}] }
     }
   }
-  return [list $early $capture $launch $hold $hold_bufferable]
+  return [list $early $capture $launch $hold $hold_bufferable $port_late]
 }
 
 # edits go through the database, which leaves the extracted wires of the
@@ -93,8 +105,8 @@ set skew_buffers 0
 foreach pass {1 2} {
   set changed 0
   dict for {name sinks} $leaves {
-    lassign [skew_leaf_state $sinks] early capture launch hold hold_bufferable
-    set need [expr {max($skew_setup_margin - $capture, $skew_floor - $early)}]
+    lassign [skew_leaf_state $sinks] early capture launch hold hold_bufferable port_late
+    set need [expr {min(max($skew_setup_margin - $capture, $skew_floor - $early), $port_ceiling - $port_late)}]
     if {$need < $skew_step || $launch < $skew_setup_margin + $skew_step || $hold < $skew_hold_keep + $skew_step / 2} continue
 
     set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
@@ -110,14 +122,14 @@ foreach pass {1 2} {
     set fastest_delay 1e9
     foreach cell $skew_cells {
       [[ord::get_db_block] findInst $buffer] swapMaster [[ord::get_db] findMaster $cell]
-      lassign [skew_leaf_state $sinks] after_early after_capture after_launch after_hold after_bufferable
+      lassign [skew_leaf_state $sinks] after_early after_capture after_launch after_hold after_bufferable after_port
       set delay [expr {$after_early - $early}]
       if {$delay < $fastest_delay} {
         set fastest $cell
         set fastest_delay $delay
       }
       if {$delay > $kept_delay && $delay <= $need + 2.0 && $after_launch >= $skew_setup_margin &&
-          $after_hold >= $skew_hold_keep && $after_bufferable >= $skew_hold_floor} {
+          $after_hold >= $skew_hold_keep && $after_bufferable >= $skew_hold_floor && $after_port <= $port_ceiling} {
         set kept $cell
         set kept_delay $delay
       }

@@ -69,6 +69,18 @@ if {[info exists ::env(ECO_PARTITION)]} {
     }
   }
 }
+# a moved register's new clock wire reaches its pin only in the reroute, which
+# took 10 to 16 ps of hold at its inputs (run 22)
+set register_hold_margin [expr {$eco_hold_margin + 16.0}]
+foreach name [dict keys $register_moved] {
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
+    if {[get_property $pin is_clock]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $register_hold_margin} {
+      dict set hold_endpoints [get_full_name $pin] $register_hold_margin
+    }
+  }
+}
 puts "eco: [dict size $hold_endpoints] endpoints under the hold margin"
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set buffered 0

@@ -1,0 +1,51 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# each round edits in a session of its own and routes in another, so that
+# every round starts from a routed database and its own extraction; a last
+# round only reports
+set scripts [file dirname [info script]]
+set database $::env(RESULTS_DIR)/5_4_eco.odb
+set rounds 2
+for {set round 1} {$round <= $rounds + 1} {incr round} {
+  set placed $::env(RESULTS_DIR)/5_5_repair_placed_$round.odb
+  set routed $::env(RESULTS_DIR)/5_5_repair_routed_$round.odb
+  file delete -force $placed $routed
+  set ::env(REPAIR_ROUND) $round
+  set ::env(REPAIR_INPUT) $database
+  set ::env(REPAIR_EDIT) [expr {$round <= $rounds}]
+  set ::env(REPAIR_PLACED) $placed
+  exec $::env(OPENROAD_EXE) -no_init -exit $scripts/repair_round.tcl >@ stdout 2>@ stderr
+  if {![file exists $placed]} break
+
+  # the incremental route stopped with DRT-1231 on the top in runs 18 and 19,
+  # after legalization had moved many cells; a failed one routes every signal
+  # net again from the kept guides
+  set ::env(REPAIR_ROUTED) $routed
+  foreach full {0 1} {
+    set ::env(REPAIR_FULL) $full
+    set log $::env(LOG_DIR)/5_5_repair_route_$round[expr {$full ? "_full" : ""}].log
+    set failed [catch {exec $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit \
+      $scripts/repair_route.tcl > $log 2>@1}]
+    set file [open $log]
+    puts -nonewline [read $file]
+    close $file
+    if {!$failed} break
+    puts "repair: route of round $round failed, see $log"
+  }
+  if {$failed} {
+    error "repair: route of round $round failed again with every net"
+  }
+  set database $routed
+}
+
+# fill, on the last routed database
+read_db $database
+if {$database ne "$::env(RESULTS_DIR)/5_4_eco.odb"} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
+if {![design_is_routed]} {
+  error "repair: unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
