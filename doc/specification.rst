@@ -622,7 +622,15 @@ may fall below hold, and is then buffered. The same step clocks every top regist
 95 ps before the latest bank register, which the bank's tree reaches 239.7 ps after its pin (run 21), so
 that the skew across both levels stays inside 100 ps. After sizing, a single register that still
 captures or launches a miss moves its clock pin to a clock net of the same gate within 25 um that
-arrives later or earlier.
+arrives later or earlier. Neither step clocks a port register outside the port skew limit, 5% of the
+period from the mean arrival of the port registers.
+
+The top's repair stage then works on the routed database and its own extraction, in one round of
+edits followed by an incremental route of the nets it touched, and reports on the extraction of the
+result. It upsizes the driver of a net over the
+slew limit, or puts the slow loads of a wire too long for any driver behind a buffer; it runs the ECO
+stage's sizing, register moves and hold buffers again; and it moves the clock pin of a port register
+outside the port skew window to a nearby clock net inside it.
 
 The top's storage flops sit behind clock gates, and the tree clocks each gate ahead of the free flops by
 the delay of the subtree below it. A gate's enable therefore has less than a cycle, and every enable

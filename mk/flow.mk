@@ -38,7 +38,7 @@ flow_steps_eco = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM
 # the top's repair mends what the extraction of its rerouted database still
 # misses, with an incremental route
 flow_steps_repair = run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair.tcl RUN_LOG_NAME_STEM=5_5_repair \
-  ECO_SETUP_MARGIN=3 ECO_PARTITION=ctu_bank ECO_PARTITION_HOLD_MARGIN=20 ECO_PARTITION_INSERTION=239.7 ECO_SKEW_LIMIT=95 \
+  ECO_SETUP_MARGIN=5 ECO_PARTITION=ctu_bank ECO_PARTITION_HOLD_MARGIN=20 ECO_PARTITION_INSERTION=239.7 ECO_SKEW_LIMIT=95 \
   ECO_PORT_SKEW_LIMIT=47.15 ECO_PORT_SKEW_MARGIN=4 do-5_route.sdc
 flow_steps_finish := do-finish do-gds
 

@@ -1,11 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # each round edits in a session of its own and routes in another, so that
-# every round starts from a routed database and its own extraction; a last
-# round only reports
+# every round starts from a routed database and its own extraction; the round
+# after the last only reports
 set scripts [file dirname [info script]]
 set database $::env(RESULTS_DIR)/5_4_eco.odb
-set rounds 2
+set rounds 1
 for {set round 1} {$round <= $rounds + 1} {incr round} {
   set placed $::env(RESULTS_DIR)/5_5_repair_placed_$round.odb
   set routed $::env(RESULTS_DIR)/5_5_repair_routed_$round.odb
@@ -14,7 +14,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   set ::env(REPAIR_INPUT) $database
   set ::env(REPAIR_EDIT) [expr {$round <= $rounds}]
   set ::env(REPAIR_PLACED) $placed
-  exec $::env(OPENROAD_EXE) -no_init -exit $scripts/repair_round.tcl >@ stdout 2>@ stderr
+  exec $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit $scripts/repair_round.tcl >@ stdout 2>@ stderr
   if {![file exists $placed]} break
 
   # the incremental route stopped with DRT-1231 on the top in runs 18 and 19,
