@@ -69,10 +69,7 @@ proc larger_sizes {inst} {
 
 global_route -start_incremental
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set before [placement_snapshot]
 
 # a net driven by an input port gets a buffer halfway to its lone load
 set port_buffers 0
@@ -192,39 +189,8 @@ if {[info exists ::env(ECO_SKEW_LIMIT)]} {
 }
 source [file join [file dirname [info script]] eco_timing.tcl]
 
-# only new and resized cells move in legalization; moved neighbours had sent
-# the top's incremental route over the whole die
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set moved 0
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  incr moved
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
+legalize_new_cells $before
+lassign [changed_cell_nets $before] moved changed_nets
 puts "eco: $moved cells new, resized or moved, [dict size $changed_nets] nets on them"
 
 # with any cell changed, every signal wire goes and the route starts again

@@ -72,10 +72,7 @@ foreach inst [$block getInsts] {
 }
 puts "repair: $fillers fillers taken out"
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set before [placement_snapshot]
 set clock_before [dict create]
 foreach pin [all_registers -clock_pins] {
   dict set clock_before [get_full_name $pin] [[sta::sta_to_db_pin $pin] getNet]
@@ -154,13 +151,9 @@ dict for {name pins} $slew_nets {
 }
 
 # setup by sizing and single register moves, hold by buffers, as in the ECO
-# stage; the register moves keep the skew floor across levels
-set latest 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(ECO_PARTITION)} continue
-  set latest [expr {max($latest, [get_property [get_pins [$inst getName]/clk] arrival_max_rise])}]
-}
-set skew_floor [expr {$latest + $::env(ECO_PARTITION_INSERTION) - $::env(ECO_SKEW_LIMIT)}]
+# stage; the register moves keep the skew window across levels
+set skew_ceiling [latest_clock_arrival $::env(ECO_PARTITION) $::env(ECO_PARTITION_CLOCK)]
+set skew_floor [expr {$skew_ceiling - $::env(ECO_SKEW_LIMIT)}]
 source [file join [file dirname [info script]] eco_timing.tcl]
 
 # port registers outside the port skew window move their clock pin to a
@@ -242,40 +235,11 @@ dict for {name margin} $hold_left {
 }
 puts "repair: $slew_buffers slew buffers, $port_moves port register moves, $hold_buffers hold buffers after the ECO stage's steps"
 
-# only new and resized cells move in legalization
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new_cells $before
 
 # the nets of every new, resized or moved cell lose their wires and are
 # routed again; the rest keep theirs
-set changed 0
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
+lassign [changed_cell_nets $before] changed changed_nets
 # a moved clock pin leaves its old net's wire on the pin, which would short
 # the two nets
 set clock_moves 0
