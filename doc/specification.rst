@@ -615,12 +615,19 @@ balances its port slices to this arrival, which is why insertion is capped. The 
 south edge up the SW-SE channel to the band's center and branches there to the four bank clock pins and
 the band.
 
+The bank's views carry its own clock arrival from its pin to its registers and SRAMs at the slow
+corner, measured on its extracted database. Each bank pin takes a buffer of its own on the top's tree
+where the clock arrives that mean insertion ahead of the mean of the top's flops, so that the bank's
+registers sit in the middle of the top's; the wire from that buffer to the pin is reckoned by its
+Elmore delay on M5.
+
 After routing, the top's ECO stage moves clock arrival where the extracted timing asks for it. A leaf
 whose registers capture a setup miss gets a buffer ahead of its driver, as far as the registers' own
 outputs keep their setup margin and their inputs keep their hold; an input that has setup room to spare
 may fall below hold, and is then buffered. The same step clocks every top register no earlier than
-95 ps before the latest bank register, which the bank's tree reaches 239.7 ps after its pin (run 21), so
-that the skew across both levels stays inside 100 ps. After sizing, a single register that still
+95 ps before the latest clock sink of either level, a bank register's arrival being its pin's plus the
+bank's latest insertion from its views, and clocks no leaf or register later than that sink, so that
+the skew across both levels stays inside 100 ps. After sizing, a single register that still
 captures or launches a miss moves its clock pin to a clock net of the same gate within 25 um that
 arrives later or earlier. Neither step clocks a port register outside the port skew limit, 5% of the
 period from the mean arrival of the port registers.

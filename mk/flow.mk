@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(CURDIR)/build/flow
+FLOW_BANK_VIEWS := $(FLOW_BUILD)/ctu_bank/views
 # thread counts are fixed, so that a rerun repeats; the top runs alone once the
 # bank's views are written
 FLOW_CORES_ctu_bank := 8
@@ -26,20 +27,20 @@ flow_steps_cts := do-cts
 flow_steps_grt := do-grt
 flow_steps_route := do-5_2_route
 # the top's ECO stage keeps a setup margin for its full reroute and a hold
-# margin at the bank inputs, and clocks its early leaves within 95 ps of the
-# bank's latest registers, which sit 239.7 ps behind the bank's clock pin
-# (bank clock-tree check, slow corner, run 21); its port registers stay within
-# 5% of the period of their mean (sign-off's port skew limit). The bank's
-# makes no edit and keeps its signed-off database
+# margin at the bank inputs, and keeps every register within 95 ps of the
+# latest clock sink of either level, the bank's by the insertion that its views
+# measure; its port registers stay within 5% of the period of their mean
+# (sign-off's port skew limit). The bank's makes no edit and keeps its
+# signed-off database
+FLOW_ECO_TOP := ECO_PARTITION=ctu_bank ECO_PARTITION_HOLD_MARGIN=20 \
+  ECO_PARTITION_CLOCK=$(FLOW_BANK_VIEWS)/ctu_bank_clock.txt ECO_SKEW_LIMIT=95 ECO_PORT_SKEW_LIMIT=47.15
 flow_steps_eco = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-  $(if $(filter ctu_top,$(1)),ECO_SETUP_MARGIN=10 ECO_PARTITION=ctu_bank ECO_PARTITION_HOLD_MARGIN=20 \
-    ECO_PARTITION_INSERTION=239.7 ECO_SKEW_LIMIT=95 ECO_PORT_SKEW_LIMIT=47.15 ECO_PORT_SKEW_MARGIN=8 \
-    ECO_RESULT=5_4_eco.odb) do-5_route.sdc
+  $(if $(filter ctu_top,$(1)),ECO_SETUP_MARGIN=10 $(FLOW_ECO_TOP) ECO_PORT_SKEW_MARGIN=8 ECO_RESULT=5_4_eco.odb) \
+  do-5_route.sdc
 # the top's repair mends what the extraction of its rerouted database still
 # misses, with an incremental route
 flow_steps_repair = run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair.tcl RUN_LOG_NAME_STEM=5_5_repair \
-  ECO_SETUP_MARGIN=5 ECO_PARTITION=ctu_bank ECO_PARTITION_HOLD_MARGIN=20 ECO_PARTITION_INSERTION=239.7 ECO_SKEW_LIMIT=95 \
-  ECO_PORT_SKEW_LIMIT=47.15 ECO_PORT_SKEW_MARGIN=4 do-5_route.sdc
+  ECO_SETUP_MARGIN=5 $(FLOW_ECO_TOP) ECO_PORT_SKEW_MARGIN=4 do-5_route.sdc
 flow_steps_finish := do-finish do-gds
 
 flow_result_synth := 1_synth.odb
@@ -84,6 +85,8 @@ FLOW_SYNTH_SETTINGS := ^export (PLATFORM|DESIGN_NAME|SYNTH_\w+|ASAP7_USE_VT|ADDE
 
 # a stage runs again when the content of its inputs changes: the .inputs stamp
 # holds their hashes and is rewritten only when one of them differs
+# the bank's views are listed when the recipe runs, since a clean build writes
+# them after make has read this file
 define flow_stage
 $(call flow_stamps,$(1))/$(2).inputs: $(if $(flow_previous_$(2)),$(call flow_stamps,$(1))/$(flow_previous_$(2)).done) flow-force
 	@mkdir -p $$(@D)
@@ -92,7 +95,7 @@ $(call flow_stamps,$(1))/$(2).inputs: $(if $(flow_previous_$(2)),$(call flow_sta
 	  sha256sum $(if $(filter-out synth,$(2)),flow/common.mk flow/$(1)/config.mk constraints/$(1).sdc) $(call flow_scripts_$(2),$(1)) \
 	    $(if $(flow_previous_$(2)),$(call flow_results,$(1))/$(flow_result_$(flow_previous_$(2)))) \
 	    $(if $(filter synth,$(2)),$$$$($$(call flow_orfs,$(1)) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')) \
-	    $(if $(filter ctu_top,$(1)),$(filter-out $(if $(filter finish,$(2)),,%.gds),$(wildcard $(FLOW_BUILD)/ctu_bank/views/*))); \
+	    $(if $(filter ctu_top,$(1)),$$(filter-out $(if $(filter finish,$(2)),,%.gds),$$(wildcard $(FLOW_BUILD)/ctu_bank/views/*))); \
 	} > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) $(2) inputs changed"; fi
 
@@ -110,7 +113,6 @@ $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES_$(level)),$(eval $(
 # the bank's views for the top, one corner a session, from the stage named here;
 # the routed bank's GDS goes beside them
 FLOW_BANK_VIEW_STAGE ?= finish
-FLOW_BANK_VIEWS := $(FLOW_BUILD)/ctu_bank/views
 
 $(call flow_stamps,ctu_bank)/views.inputs: $(call flow_stamps,ctu_bank)/$(FLOW_BANK_VIEW_STAGE).done flow-force
 	@{ echo $(FLOW_BANK_VIEW_STAGE); sha256sum flow/scripts/abstract.tcl constraints/ctu_bank.sdc \

@@ -12,6 +12,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(CTU_B
 export CTU_SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(CTU_BANK_VIEWS)/ctu_bank_slow.lib
 export CTU_FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(CTU_BANK_VIEWS)/ctu_bank_fast.lib
 export ADDITIONAL_GDS = $(CTU_BANK_VIEWS)/ctu_bank.gds
+export CTU_BANK_CLOCK = $(CTU_BANK_VIEWS)/ctu_bank_clock.txt
 export GDS_ALLOW_EMPTY = fake.*
 
 # scan chains by clock and scan port bit; chains 0 to 15 pass through the banks

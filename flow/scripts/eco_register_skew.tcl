@@ -6,6 +6,7 @@
 set register_radius 25.0
 set register_gain 2.0
 set register_floor [expr {[info exists ::skew_floor] ? $::skew_floor : -1e9}]
+set register_ceiling [expr {[info exists ::skew_ceiling] ? $::skew_ceiling : 1e9}]
 set register_moved [dict create]
 
 proc register_net_driver {net} {
@@ -100,7 +101,7 @@ foreach round {1 2 3} {
       lassign [register_state $inst] new_setup new_hold
       set new_arrival [get_property $clock arrival_max_rise]
       if {$new_setup > $best_setup + $register_gain && $new_hold >= min($hold, $eco_hold_margin + 2.0) &&
-          $new_arrival >= min($arrival, $register_floor) &&
+          $new_arrival >= min($arrival, $register_floor) && $new_arrival <= max($arrival, $register_ceiling) &&
           (!$port || ($new_arrival <= $::port_ceiling && $new_arrival >= 2 * $::port_mean - $::port_ceiling))} {
         set best $net
         set best_setup $new_setup

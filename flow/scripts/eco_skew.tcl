@@ -11,18 +11,14 @@ set skew_hold_setup_room 60.0
 set skew_step 8.0
 set skew_cells {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 
-# the bank's own insertion from its clock pin (sign-off clock-tree check of
-# the bank, slow corner) is added to its pin arrival here, since the bank's
-# view hides its tree
+# the floor and ceiling keep every register within the clock skew limit of the
+# latest sink of either level, whose partitions' own insertion their views give
 set skew_floor -1e9
-if {[info exists ::env(ECO_PARTITION_INSERTION)]} {
-  set latest 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(ECO_PARTITION)} continue
-    set latest [expr {max($latest, [get_property [get_pins [$inst getName]/clk] arrival_max_rise])}]
-  }
-  set skew_floor [expr {$latest + $::env(ECO_PARTITION_INSERTION) - $::env(ECO_SKEW_LIMIT)}]
-  puts [format "eco: skew floor %.1f ps for the top's registers, latest partition pin %.1f ps" $skew_floor $latest]
+set skew_ceiling 1e9
+if {[info exists ::env(ECO_PARTITION_CLOCK)]} {
+  set skew_ceiling [latest_clock_arrival $::env(ECO_PARTITION) $::env(ECO_PARTITION_CLOCK)]
+  set skew_floor [expr {$skew_ceiling - $::env(ECO_SKEW_LIMIT)}]
+  puts [format "eco: skew floor %.1f ps and ceiling %.1f ps for the top's registers" $skew_floor $skew_ceiling]
 }
 
 # port registers stay within the port skew limit of their mean arrival; the
@@ -57,9 +53,11 @@ proc skew_leaf_state {sinks} {
   set hold 1e9
   set hold_bufferable 1e9
   set port_late -1e9
+  set late -1e9
   foreach sink $sinks {
     set arrival [get_property $sink arrival_max_rise]
     set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
     if {[dict exists $::port_pins [get_full_name $sink]]} {
       set port_late [expr {max($port_late, $arrival)}]
     }
@@ -82,7 +80,7 @@ proc skew_leaf_state {sinks} {
       if {$setup ne "" && $setup < 1e6} { set launch [expr {min($launch, $setup)}] }
     }
   }
-  return [list $early $capture $launch $hold $hold_bufferable $port_late]
+  return [list $early $capture $launch $hold $hold_bufferable $port_late $late]
 }
 
 # edits go through the database, which leaves the extracted wires of the
@@ -105,8 +103,9 @@ set skew_buffers 0
 foreach pass {1 2} {
   set changed 0
   dict for {name sinks} $leaves {
-    lassign [skew_leaf_state $sinks] early capture launch hold hold_bufferable port_late
-    set need [expr {min(max($skew_setup_margin - $capture, $skew_floor - $early), $port_ceiling - $port_late)}]
+    lassign [skew_leaf_state $sinks] early capture launch hold hold_bufferable port_late late
+    set need [expr {min(max($skew_setup_margin - $capture, $skew_floor - $early), $port_ceiling - $port_late,
+      $skew_ceiling - $late)}]
     if {$need < $skew_step || $launch < $skew_setup_margin + $skew_step || $hold < $skew_hold_keep + $skew_step / 2} continue
 
     set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
@@ -122,14 +121,16 @@ foreach pass {1 2} {
     set fastest_delay 1e9
     foreach cell $skew_cells {
       [[ord::get_db_block] findInst $buffer] swapMaster [[ord::get_db] findMaster $cell]
-      lassign [skew_leaf_state $sinks] after_early after_capture after_launch after_hold after_bufferable after_port
+      lassign [skew_leaf_state $sinks] after_early after_capture after_launch after_hold after_bufferable after_port \
+        after_late
       set delay [expr {$after_early - $early}]
       if {$delay < $fastest_delay} {
         set fastest $cell
         set fastest_delay $delay
       }
       if {$delay > $kept_delay && $delay <= $need + 2.0 && $after_launch >= $skew_setup_margin &&
-          $after_hold >= $skew_hold_keep && $after_bufferable >= $skew_hold_floor && $after_port <= $port_ceiling} {
+          $after_hold >= $skew_hold_keep && $after_bufferable >= $skew_hold_floor && $after_port <= $port_ceiling &&
+          $after_late <= $skew_ceiling} {
         set kept $cell
         set kept_delay $delay
       }

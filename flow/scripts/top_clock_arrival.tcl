@@ -34,7 +34,7 @@ proc arrival_summary {label pins} {
 
 # clock arrival, late at the slowest corner loaded, at the top's free and
 # gated flops, its clock gates, the queue SRAMs and the bank pins; the banks'
-# own flops follow their pins by 168 to 200 ps at SS
+# own flops follow their pins by the insertion that the bank's views give
 proc report_top_clock_arrival {} {
   set free_flops {}
   set gated_flops {}

@@ -46,14 +46,24 @@ foreach entry $::sram_clock_pins {
     [[lindex $best 1] getName] [expr {$best_distance / double($dbu)}]]
 }
 
-# the bank's own tree reaches its flops 168 to 200 ps after its clock pin (mean
-# 183) at SS after extraction, so each bank pin takes a buffer of its own on the
-# free tree where the clock arrives that much before the mean of the top's
-# flops. Hung on a tree net straight, the pin's wire of up to 120 um loaded that
-# net and moved every flop below it 27 ps later than aimed (run 17).
+# each bank pin takes a buffer of its own on the free tree where the clock
+# arrives the bank's own mean insertion (its views, slow corner, extracted)
+# before the mean of the top's flops. Hung on a tree net straight, the pin's
+# wire of up to 120 um loaded that net and moved every flop below it 27 ps
+# later than aimed (run 17). The wire from the buffer to the pin counts by its
+# Elmore delay on M5 (the platform's 19.3 ohm/um and 0.172 fF/um); at 1 ps a
+# um, the far pins took buffers near the root and arrived from 185.6 to
+# 240.7 ps after extraction (run 20)
 estimate_parasitics -placement
-set bank_insertion 183.0
+set file [open $::env(CTU_BANK_CLOCK)]
+set bank_clock [read $file]
+close $file
+if {[llength $bank_clock] % 2 || ![dict exists $bank_clock mean] || ![string is double -strict [dict get $bank_clock mean]]} {
+  error "top_post_cts: no mean insertion in $::env(CTU_BANK_CLOCK)"
+}
+set bank_insertion [dict get $bank_clock mean]
 set bank_buffer_delay 15.0
+set wire_elmore [expr {0.5 * 0.0193 * 0.1716}]
 set arrivals {}
 foreach pin [all_registers -clock clk -clock_pins] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -63,7 +73,8 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set target [expr {$flop_mean - $bank_insertion}]
-utl::info FLW 965 [format "top flops at %.1f ps mean, bank clock pins aimed at %.1f ps" $flop_mean $target]
+utl::info FLW 965 [format "top flops at %.1f ps mean, bank insertion %.1f ps, bank clock pins aimed at %.1f ps" \
+  $flop_mean $bank_insertion $target]
 set bank_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach entry $::bank_clock_pins {
   lassign $entry inst_name pin_name clock_net
@@ -73,13 +84,15 @@ foreach entry $::bank_clock_pins {
   foreach buffer $tree_buffers {
     set distance [expr {abs([lindex $buffer 2] - $x) + abs([lindex $buffer 3] - $y)}]
     set driver_arrival [get_property [get_pins [[lindex $buffer 0] getName]/Y] arrival_max_rise]
-    set arrival [expr {$driver_arrival + $bank_buffer_delay + $distance / double($dbu)}]
-    set score [expr {abs($arrival - $target) + 0.2 * $distance / double($dbu)}]
+    set length [expr {$distance / double($dbu)}]
+    set arrival [expr {$driver_arrival + $bank_buffer_delay + $wire_elmore * $length * $length}]
+    set score [expr {abs($arrival - $target) + 0.2 * $length}]
     if {$best eq "" || $score < $best_score} {
       set best $buffer
       set best_score $score
       set best_distance $distance
       set best_arrival $driver_arrival
+      set best_estimate $arrival
     }
   }
   set buffer [odb::dbInst_create $block $bank_buffer_master ${inst_name}_clock_buffer]
@@ -90,8 +103,8 @@ foreach entry $::bank_clock_pins {
   $pin_net setSigType CLOCK
   [$buffer findITerm Y] connect $pin_net
   $iterm connect $pin_net
-  utl::info FLW 966 [format "%s/%s by its own buffer on %s, %.1f ps at its driver, %.1f um away" $inst_name \
-    $pin_name [[lindex $best 1] getName] $best_arrival [expr {$best_distance / double($dbu)}]]
+  utl::info FLW 966 [format "%s/%s by its own buffer on %s, %.1f ps at its driver, %.1f um away, %.1f ps aimed" \
+    $inst_name $pin_name [[lindex $best 1] getName] $best_arrival [expr {$best_distance / double($dbu)}] $best_estimate]
 }
 
 # setup only: hold is repaired once, at global route, where the shift paths'
