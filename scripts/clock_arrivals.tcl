@@ -5,13 +5,14 @@ foreach lib $::env(CHECK_LIBS) {
 }
 read_db $::env(CHECK_DB)
 set ::env(SIGNOFF_MODE) func
+# an ideal edge at the clock port, so that a partition's arrivals add to the
+# top's arrival at its pin without a driving cell counted twice; set_drive 0
+# after the SDC left its driving cell in force (26.3 ps at the bank, run 24),
+# so the SDC is read without drivers and loads
+set ::env(ABSTRACT_VIEW) 1
 read_sdc $::env(CHECK_SDC)
 # propagated before the estimate, which leaves out the wires of ideal clocks
 set_propagated_clock [all_clocks]
-
-# an ideal edge at the clock port, so that a partition's arrivals add to the
-# top's arrival at its pin without the SDC's driving cell counted twice
-set_drive 0 [get_ports clk]
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   set parasitics "extracted"
