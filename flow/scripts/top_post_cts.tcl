@@ -51,9 +51,11 @@ foreach entry $::sram_clock_pins {
 # before the mean of the top's flops. Hung on a tree net straight, the pin's
 # wire of up to 120 um loaded that net and moved every flop below it 27 ps
 # later than aimed (run 17). The wire from the buffer to the pin counts by its
-# Elmore delay on M5 (the platform's 19.3 ohm/um and 0.172 fF/um); at 1 ps a
-# um, the far pins took buffers near the root and arrived from 185.6 to
-# 240.7 ps after extraction (run 20)
+# Elmore delay on M5 (the platform's 19.3 ohm/um and 0.172 fF/um) into the
+# pin's capacitance, behind the buffer's 35 ps (31 to 38 ps into 10 to 29 fF,
+# run 24); at 1 ps a um the far pins took buffers near the root and arrived
+# from 185.6 to 240.7 ps after extraction (run 20), and without the pin's load
+# and at 15 ps a buffer they were aimed 32 ps early (run 24, first tree)
 estimate_parasitics -placement
 set file [open $::env(CTU_BANK_CLOCK)]
 set bank_clock [read $file]
@@ -62,8 +64,9 @@ if {[llength $bank_clock] % 2 || ![dict exists $bank_clock mean] || ![string is 
   error "top_post_cts: no mean insertion in $::env(CTU_BANK_CLOCK)"
 }
 set bank_insertion [dict get $bank_clock mean]
-set bank_buffer_delay 15.0
-set wire_elmore [expr {0.5 * 0.0193 * 0.1716}]
+set bank_buffer_delay 35.0
+set wire_resistance 0.0193
+set wire_capacitance 0.1716
 set arrivals {}
 foreach pin [all_registers -clock clk -clock_pins] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -80,12 +83,15 @@ foreach entry $::bank_clock_pins {
   lassign $entry inst_name pin_name clock_net
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [pin_centre $iterm] x y
+  set master [[[$block findInst $inst_name] getMaster] getName]
+  set pin_capacitance [get_property [lindex [get_lib_pins $master/$pin_name] 0] capacitance]
   set best ""
   foreach buffer $tree_buffers {
     set distance [expr {abs([lindex $buffer 2] - $x) + abs([lindex $buffer 3] - $y)}]
     set driver_arrival [get_property [get_pins [[lindex $buffer 0] getName]/Y] arrival_max_rise]
     set length [expr {$distance / double($dbu)}]
-    set arrival [expr {$driver_arrival + $bank_buffer_delay + $wire_elmore * $length * $length}]
+    set wire_delay [expr {$wire_resistance * $length * (0.5 * $wire_capacitance * $length + $pin_capacitance)}]
+    set arrival [expr {$driver_arrival + $bank_buffer_delay + $wire_delay}]
     set score [expr {abs($arrival - $target) + 0.2 * $length}]
     if {$best eq "" || $score < $best_score} {
       set best $buffer
