@@ -229,3 +229,13 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
      - 0; 0 routing violations after the ECO reroute
      - as run 20
      - 84,092 standard cells routed
+   * - `24 <24_rebuild_bank_pins.rst>`_
+     - ``ctu_bank`` rebuilt on a new machine; ``ctu_top`` with the bank pins aimed by the bank's own
+       insertion
+     - bank: GDS and ``signoff run``: ``SIGNOFF PASS``; top: global route, its repairs stopped
+     - bank +4.3 extracted; top +0.07 after the tree, -216.9 at global route, -36.0 after hold repair
+     -
+     - bank +6.2 at FF; top -70.5 after the tree, +10.0 with 10,315 hold buffers at global route
+     - 0 at global route
+     - top 71,849 with banks and SRAMs (79%) after placement
+     - bank 45,825 at synthesis

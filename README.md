@@ -28,17 +28,23 @@ route through the ECO stage again: its sign-off ended `SIGNOFF OPEN` with no fai
 Run 22 took that route through the ECO stage with useful skew (clock leaves later by buffers ahead of
 their drivers, then single registers moved to a nearby clock net): setup -11.5 ps at 24 endpoints and
 hold -11.0 ps at 49 scan-in pins after its reroute; its sign-off also failed the slew limit at 27
-pins and the port clock skew at 11 port registers, both from the stage's new edits.
+pins and the port clock skew at 11 port registers, both from the stage's new edits. A repair stage on
+the routed database (commit 9798555) followed the ECO stage in run 23, but the machine stopped while it
+routed, and nothing of that run was kept. On a new machine, run 24 built the bank again from an empty
+build folder (`SIGNOFF PASS`, the same figures) and the top as far as the repairs at global routing,
+with the bank clock pins aimed by the bank's own insertion, which its views now carry; there, hold repair
+took 10,315 buffers where run 20 took 2,327, and the stage was stopped. The own clock-tree check had counted
+the SDC's clock driver into every bank register (26.3 ps); it now reads the SDC without drivers.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | cells, `ctu_bank` at synthesis | 22,000 (size limit 66,000) | 23,450 at first synthesis, 45,827 after the second review | runs 01, 14 |
 | cells, `ctu_top` at synthesis | 16,000 (28,000 after the plan review) | 72,831; 66,690 without buffers and ties, over the size limit of 48,000 | runs 04, 15, 17 |
-| bank sign-off | `SIGNOFF PASS` | pass at commit 05a2ffe (run 11); with the RTL of the second review, pass (setup +4.3 ps at SS, hold +6.2 ps at FF, IR drop 0.47%, no pin over the slew limit), rebuilt from a clean build folder with the same figures | runs 11, 14, 16, 17 |
+| bank sign-off | `SIGNOFF PASS` | pass at commit 05a2ffe (run 11); with the RTL of the second review, pass (setup +4.3 ps at SS, hold +6.2 ps at FF, IR drop 0.47%, no pin over the slew limit), rebuilt from a clean build folder with the same figures, last on a new machine | runs 11, 14, 16 to 18, 24 |
 | bank utilization after placement | 53% | 53.4% (05a2ffe), 53% (after the second review); 55.2% routed (`make check-utilization` fails) | runs 02, 14, 16 |
 | SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 15.0% routed (run 16); top 8.6% routed | runs 03, 16, 20 |
-| bank insertion delay, SS | 280 ps budget | 168 to 200 ps extracted (05a2ffe), 168 to 203 ps in the views of the second review's bank | runs 10, 16 |
-| top insertion and skew | 595 ps and 100 ps across both levels | extracted: at most 481.5 ps with a skew of 102.9 ps at SS (miss; 113.9 in run 21), 309.7 ps and 76.8 ps at FF (`make check-clock-tree`) | runs 21, 22 |
+| bank insertion delay, SS | 280 ps budget | 168 to 200 ps extracted (05a2ffe); 186.5 to 213.4 ps (mean 198.5) from an ideal edge at the pin, extracted, in the views of the second review's bank | runs 10, 24 |
+| top insertion and skew | 595 ps and 100 ps across both levels | extracted: at most 481.5 ps with a skew of 102.9 ps at SS (113.9 in run 21), 309.7 ps and 76.8 ps at FF (`make check-clock-tree`); those figures count the SDC's clock driver (26.3 ps) into every bank register, and were not measured again with the corrected check | runs 21, 22, 24 |
 | top sign-off | `SIGNOFF PASS` | run 22: `SIGNOFF FAIL`, setup -11.5 ps at 24 endpoints, hold -11.0 ps at 49 (FF), 27 pins over the slew limit and port clock skew 49.0 against 47.2 ps from the ECO stage's new edits; IR drop, gate-level simulation, LVS, DRC and equivalence pass. Run 21: `SIGNOFF OPEN`, setup -28.5 ps at 443 endpoints, no failed check | runs 20 to 22 |
 | lookup latency, every bank | at most 7 cycles | 7 at banks 0 to 3 | bench `test=workload` |
 | throughput, four egress streams | 4.0 headers a cycle | 3.66 (miss) | bench `test=workload` |
@@ -56,18 +62,30 @@ pins and the port clock skew at 11 port registers, both from the stage's new edi
   11.0 ps at FF over 49 scan-in pins of registers that the stage moved to later leaves. The stage read
   +11.1 ps before its reroute, with the moved pins and the skew buffers' short nets timed without wire.
   Hold buffers on those scan-in pins, which have several hundred ps of setup room, and the last setup
-  paths are work for an ECO on the routed database; it has not been written. Run 22 also broke the
-  slew limit at 27 pins (behind a net that the stage split, judged without wire) and the port clock
-  skew at 11 port registers (49.0 against 47.2 ps), which the useful skew does not yet respect.
+  paths are work for the repair stage on the routed database (below). Run 22 also broke the slew limit
+  at 27 pins (behind a net that the stage split, judged without wire) and the port clock skew at 11 port
+  registers (49.0 against 47.2 ps); the ECO stage now holds port registers within the port skew limit
+  (commit 9798555), which has not yet run through to a sign-off.
 - `make signoff` has not been run from a clean checkout in one command. The top alone takes about 5.5
   hours from its floorplan to GDS at 12 threads (runs 20 and 21), the bank about 1.5 hours and the two
   sign-off runs about an hour, so the rebuild has run in stages, each from the stamps of the last.
-- Clock skew across both levels is 102.9 ps at SS against 100 (run 22, extracted; 113.9 ps in run 21),
-  76.8 ps at FF. The ECO stage clocks the top's early leaves later, up to 95 ps before the latest bank
-  register, but some lacked the hold or launch room, and the earliest top register stays at 378.5 ps.
-  The bank clock pins arrive from 184.9 ps (`u_bank2`) to 240.4 ps (`u_bank0`); `u_bank2`'s pin hangs
-  two buffers below the root, `u_bank1`'s three, and those of `u_bank0` and `u_bank3` four, and the
-  tree aims them with a bank insertion of 183 ps where the bank's tree now takes 213 to 240 ps.
+  A new machine starts with an empty build folder, as run 24 did: the bank and its views took 1 h 43 min
+  at 8 threads and its sign-off 89 minutes at 3 jobs.
+- Clock skew across both levels read 102.9 ps at SS against 100 (run 22, extracted; 113.9 ps in run 21),
+  but the own check counted the SDC's `BUFx4` clock driver into every bank register, 26.3 ps that the
+  top's buffer at the bank pin already stands for, and the ECO stage's floor rested on the same figure
+  (239.7 ps where the bank's tree takes 186.5 to 213.4 ps). Both are corrected (run 24), and the top's
+  tree now aims the four bank pins at one depth by the bank's mean insertion; the corrected skew of a
+  routed top has not been measured, since run 24 stopped at global routing.
+- At global routing, run 24's hold repair found 3,808 endpoints under its margin (run 20: 2,834) and
+  took 10,315 buffers (run 20: 2,327); after it, setup read -36.0 ps over 467 endpoints. With placement
+  parasitics the tree's database has 2,844 such endpoints, none launched by a bank. The cause was not
+  traced, and the top was not routed from that stage.
+- The repair stage after the top's ECO stage (rounds on the routed database's own extraction with an
+  incremental route, commit 9798555) has not completed a run: run 23's incremental route stopped with
+  DRT-1231 on a register that the round had not touched, and its full reroute was lost with the machine.
+  The ECO and repair stages' skew window between the latest sink of either level and 95 ps before it
+  has not run at the top.
 - `ctu_top` is 66,690 cells without buffers and ties against a planned 32,000 and the 1.5 times limit of
   the `size` check; the ungated heads added 3,766.
 - The workload carries 3.66 headers a cycle against 4.0. Three quarters of the loss is pass 1's losers,
