@@ -251,3 +251,13 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
      - 0 at global route; 0 routing violations after detailed route and after the ECO reroute
      - as run 24
      - 4,455 delay cells added at global route; 447 cells new, resized or moved in the ECO stage
+   * - `26 <26_top_repair.rst>`_
+     - ``ctu_top``, run 25's ECO database through the repair stage
+     - repair stage (its route stopped with DRT-1231 three times, the fourth attempt routed), finish
+       and GDS
+     - -23.1 extracted at the round's start, -8.3 extracted after its route (flow mode, both corners)
+     -
+     - -4.4 extracted at the round's start, -10.8 after its route (flow mode)
+     - 0 routing violations after seven passes
+     - as run 24
+     - 462 cells new, resized or moved, 308 clock pins moved; 105,926 fill cells

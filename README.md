@@ -6,7 +6,7 @@ tag on the completions that come back, holds posted writes behind earlier unorde
 port, and fences a port whose link goes down. It is built in ASAP7 at 1.06 GHz (943 ps) as the top level
 `ctu_top` with four copies of the hardened partition `ctu_bank` and twelve SRAMs.
 
-![ctu_top routed after its ECO stage, run 22](runs/22_top_route.png)
+![ctu_top routed after its repair stage, run 26](runs/26_top_route.png)
 
 The specification is in `doc/` (reStructuredText): `doc/specification.rst` is the plan with its
 floorplan, clocking and derived budgets, `doc/interface.rst` defines everything seen at the ports and
@@ -39,8 +39,11 @@ Run 25 took the same tree through global routing again with the delay cells `HB1
 freed for the hold repair there: 4,455 delay cells for the same 3,808 endpoints, and the stage ended at
 setup -19.1 ps and hold -3.0 ps in the flow's mode after 77 minutes. Detailed routing then ended
 without violation (1 h 26 min), and the ECO stage with its reroute left setup at -23.1 ps, hold at
--4.4 ps and 8 pins over the slew limit on its extraction; the repair stage, finish and sign-off have
-not run on it.
+-4.4 ps and 8 pins over the slew limit on its extraction. Run 26 took that database through the
+repair stage to GDS: its round of edits (365 hold buffers, one slew buffer, 238 register moves and 83
+port registers moved into the port window) was routed at the fourth attempt, after DRT-1231 had stopped
+three, each on another untouched register pin, and left setup at -8.3 ps, hold at -10.8 ps and no pin
+over the slew limit on its extraction; its sign-off had not ended when this was written.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -90,11 +93,16 @@ not run on it.
   paths; the same repair on the tree's placement parasitics took 190 seconds, but the tree stage still
   leaves hold to global routing.
 - The repair stage after the top's ECO stage (rounds on the routed database's own extraction with an
-  incremental route, commit 9798555) has not completed a run: run 23's incremental route stopped with
-  DRT-1231 on a register that the round had not touched, and its full reroute was lost with the machine.
-  It now clears the named pins' nets and routes again before it reroutes every net (commit 999fab1),
-  which has not run. The ECO stage's skew window ran at the top for the first time in run 25 (floor
-  388.7 ps, ceiling 483.7 ps); the repair stage's has not.
+  incremental route, commit 9798555) completed its first run in run 26, in 5 h 24 min. Its incremental
+  route stopped with DRT-1231 on register pins that the round had not touched in runs 23 and 26;
+  clearing the named pins' nets (commit 999fab1) moved the stop to another pin twice, and the fourth
+  attempt routed. Pin access found every pin reachable. Each attempt took 20 to 70 minutes on the top,
+  about as long as routing every net again. The round's hold buffers and moved clock pins were judged
+  without wire, and hold fell from -4.4 to -10.8 ps after the route.
+- The port window holds the port registers within 47.15 ps less a 4 ps margin of their mean arrival
+  (433.7 ps in run 26). 125 stream input registers (`tail_data`) sit early on the shortest branches
+  (383.2 to 390.1 ps, 50 of them outside the limit itself), and no clock net within 25 um arrives inside
+  the window; moving single registers cannot bring them in.
 - `ctu_top` is 66,690 cells without buffers and ties against a planned 32,000 and the 1.5 times limit of
   the `size` check; the ungated heads added 3,766.
 - The workload carries 3.66 headers a cycle against 4.0. Three quarters of the loss is pass 1's losers,
