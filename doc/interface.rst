@@ -29,8 +29,9 @@ has a synchronous reset.
    * - ``presetn``
      - 32 ``pclk`` periods (320 ns)
      - Returns the APB registers to their reset values. The core keeps its tags and traffic, lowers
-       ``reqP_ready`` and ``cplP_ready`` while the APB side is in reset, and applies the reset-value
-       configuration that is sent after the release.
+       ``reqP_ready`` and ``cplP_ready`` from the fourth or fifth rising ``clk`` edge after the assertion
+       while the APB side is in reset, and applies the reset-value configuration that is sent after the
+       release.
 
 The length covers a complete configuration handshake at 10 ns plus the synchronizers on both sides, so a
 transfer between the clocks that one reset cuts short always returns to idle on both sides.
@@ -49,8 +50,9 @@ transfer. A reset of the core alone therefore inverts the epoch, and completions
 outstanding when ``rst_n`` was asserted are unexpected after the release. ``presetn`` clears the record,
 so after a reset of both domains the core takes epoch 0. A ``rst_n`` asserted less than 16 ``pclk``
 periods after the core has been configured following a ``presetn`` counts as a reset of both domains,
-because the record may not yet be learned. The fabric must return no completion from before a reset of
-both domains.
+because the record may not yet be learned. A ``presetn`` asserted after a ``rst_n`` and before the core's
+first configuration that follows it also counts as a reset of both domains. The fabric must return no
+completion from before a reset of both domains.
 
 Top-level ports
 ---------------
@@ -202,8 +204,9 @@ UIO read is the last when its length (0 read as 1024) and the lengths of the req
 completions add up to the request's length, modulo 1024, because the completions of a UIO read can
 arrive in any order. A completion of an ordered request or of a UIO write is the last when its byte count
 (0 read as 4096) is at most four times its length (0 read as 1024). The lengths of unexpected
-completions are not added. Completions of a UIO read that add up to more than the request never match,
-and the request then ends by timeout.
+completions are not added. A completion of a UIO read that takes the sum past the request's length is not
+the last and leaves restored, and unless a later completion is the last by these rules the request then
+ends by timeout.
 
 Fabric tags
 -----------
@@ -283,7 +286,8 @@ The unit keeps these orders on each port ``P``. Every other order between header
 UIO requests pass posted writes, ordered requests and each other. A UIO write is numbered when it is
 accepted, so a posted write accepted in the same cycle or later waits for it. A port accepts no UIO write
 while 256 of its UIO writes are outstanding, or while 255 UIO writes have been accepted since the oldest
-posted write still queued on that port. The check is made at the ``reqP`` handshake, so while one more
+posted write still queued on that port. A UIO write counts as outstanding until it and every earlier UIO
+write of its port have completed. The check is made at the ``reqP`` handshake, so while one more
 UIO write would break either limit ``reqP_ready`` is low for every class of request on that port.
 
 Throughput and latency
@@ -297,7 +301,8 @@ A completion accepted on ``cplP`` in cycle ``i`` with no contention is valid on 
 ``i + 7``: stage 1 in cycle ``i + 1``, the crossbar register in ``i + 2``, the bank input register in
 ``i + 3``, the SRAM read in ``i + 4``, the ECC register in ``i + 5``, the bank output register in
 ``i + 6`` and the egress register in ``i + 7``. Every operation takes the same path, so this lookup latency
-is the same at every bank and is at most 7 cycles.
+is the same at every bank and is at most 7 cycles. Without contention an ordered or UIO request accepted
+on ``reqP`` in cycle ``i`` leaves in cycle ``i + 8`` and a posted write in cycle ``i + 12``.
 
 Each port has an 8-entry egress FIFO and issues an item only while it holds a credit for a FIFO entry, so
 ``egrP_ready`` low stops only port ``P``.
@@ -336,8 +341,9 @@ A posted write accepted before the fence either leaves or is dropped. The fence 
 the port is free, its generated completions have all left, ``link_up[P]`` is high and
 ``CTRL.port_enable[P]`` is 1. A fence that an uncorrectable error started also waits until ``link_up[P]``
 has been low and then high again after the error, because the device on a link that stays up would
-receive later posted writes after the dropped ones. ``STATUS`` bits 11:8 show the ports that wait for this
-link reset, so that software can reset the link. Posted writes that arrive before the link has gone down
+receive later posted writes after the dropped ones. If ``link_up[P]`` is already low at the error, its
+next rise ends the wait. ``STATUS`` bits 11:8 show the ports that wait for this link reset, so that
+software can reset the link. Posted writes that arrive before the link has gone down
 are dropped with the fence. When such a fence ends, the port's UIO-write completion count is set to the
 number of UIO writes that have been issued to a bank or answered without a tag, because the lost write
 can never report. UIO writes that were accepted but not yet issued are left out and report later.
@@ -350,11 +356,12 @@ has a 2-bit age that is cleared when the tag is allocated and counts ticks up to
 has expired: the bank reports it once, and the unit issues a generated error completion for it and frees
 it, so a request with no completion ends between two and three periods after its allocation, plus
 queueing. The error completion acts only while the tag's age is still 3, so a tag that was freed and
-allocated again in the meantime is left alone. ``TIMEOUTS`` counts the error completions that acted.
-While a port is fenced its ordered tags are answered by the containment walk in ring order, and timeout
-items for them are dropped. The fence begins a few cycles after ``link_up[P]`` falls, once the fall has
-passed its synchronizer. A timeout error completion granted before then belongs to no fence, so it can
-leave ahead of the walk's errors for older tags of the same port.
+allocated again in the meantime is left alone. ``TIMEOUTS`` counts the error completions that acted, also
+one that an uncorrectable error drops. While a port is fenced its ordered tags are answered by the
+containment walk in ring order, and timeout items for them are dropped. The fence begins at the third or
+fourth rising ``clk`` edge after ``link_up[P]`` falls, once the fall has passed its synchronizer. A timeout
+error completion granted before then belongs to no fence, so it can leave ahead of the walk's errors for
+older tags of the same port.
 
 A generated error completion frees its tag at once and advances its generation, so a completion that the
 fabric returns later for the same request is dropped and counted, and the tag's next owner is left alone.
@@ -398,7 +405,8 @@ Data bit ``i`` of the word takes the ``i``-th position in 1 to 63 that is not a 
 A single-bit error is corrected and counted in ``ECC_CORRECTED``, once for each read that corrects it. An uncorrectable error drops the
 operation's result, is counted in ``ECC_UNCORRECTABLE``, frees the tag and fences the port that owns it.
 When the error is found on a completion that is not the last, the error frees the tag and advances its
-generation. On the last completion the tag is freed by that completion and keeps its generation.
+generation. On the last completion the tag is freed by that completion and keeps its generation. An
+unexpected completion uses no state word and counts no ECC error.
 
 A write to ``ECC_INJECT`` arms one injection in one bank. The next allocation in that bank after the core
 has received it stores its word with bit 0 inverted (kind 1) or bits 0 and 1 inverted (kind 2).
@@ -434,7 +442,7 @@ error.
      - ``ECC_INJECT``
      - WO, reads 0
      - 0
-     - 1:0 kind (1 single, 2 double), 5:4 bank
+     - 1:0 kind (1 single, 2 or 3 double, 0 arms nothing), 5:4 bank
    * - 0x00C
      - ``STATUS``
      - RO
@@ -462,11 +470,12 @@ error.
      - 0
      - 15:0 timeout error completions
 
-Counters are 16 bits, saturate, and are cleared by ``rst_n``. The read-only registers show a snapshot
-that the core sends continuously, no older than 16 ``pclk`` periods. They read zero while the core is in
-reset, and keep their live values through a reset of the APB side alone. Each write to ``ECC_INJECT``
-arms exactly one injection, unless ``rst_n`` cuts it short. A write to ``CTRL``, ``TIMEOUT`` or ``ECC_INJECT`` takes effect in the core within 16 ``pclk``
-periods.
+Bits outside the listed fields read 0 and ignore writes. Counters are 16 bits, saturate, and are cleared
+by ``rst_n``. The read-only registers show a snapshot that the core sends continuously, no older than 16
+``pclk`` periods. They read zero while the core is in reset, and keep their live values through a reset of
+the APB side alone. Each write to ``ECC_INJECT`` with a kind other than 0 arms exactly one injection,
+unless ``rst_n`` cuts it short. A write to ``CTRL``, ``TIMEOUT`` or ``ECC_INJECT`` takes effect in the core
+within 16 ``pclk`` periods.
 
 Bank pins
 ---------
