@@ -260,9 +260,9 @@ clears the age, so a tag that was freed and allocated again while the item waite
 An uncorrectable ECC error means that the tag's state is lost. The result is dropped and counted, and
 the port that owns the tag is fenced as for a link-down. The device on a link that stays up has not
 seen the posted writes that the fence drops, so this fence ends only after ``link_up[p]`` has fallen and
-risen again, and ``STATUS`` shows the port as waiting for a link reset. When the drain ends, the port's
-UIO-write completion count is set to its issue count and its done bitmap is cleared, because the lost
-write can never report.
+risen again, and ``STATUS`` shows the port as waiting for a link reset. If ``link_up[p]`` is already low
+at the error, its next rise ends the wait. When the drain ends, the port's UIO-write completion count is
+set to its issue count and its done bitmap is cleared, because the lost write can never report.
 
 Protocol model findings
 -----------------------
@@ -345,7 +345,9 @@ its east end. Requests and completions enter on the west edge, egress leaves on 
 link status, clocks, resets and scan enter on the south edge. The band is the top's placement region,
 not a channel.
 
-The sizes below are derived from estimates and will be recomputed from the first synthesis.
+The sections from Cell area to Pins derive the plan's outline from the estimates, and fix the
+arrangement, margins and pin layers. The flow builds the outline given under Built outline, sized by the
+same rules from the synthesized bank.
 
 Cell area
 ~~~~~~~~~
@@ -426,8 +428,7 @@ unmapped cells, and 512 doubles the tag state). ``TAGS`` hardly moves the top, w
 streams, FIFOs and bitmaps. The top is 2.3 times its revised estimate of 28,000 and four times the
 first estimate of 16,000, and it is over the 48,000 cells that the size limit of 1.5 times the planned
 32,000 allows. The flop count matches the plan's storage, so the excess is the logic around the flops,
-about three cells a flop where the estimate took one. The outlines below were recomputed from these
-figures in the flow's floorplan settings.
+about three cells a flop where the estimate took one.
 
 Bank outline
 ~~~~~~~~~~~~
@@ -488,15 +489,13 @@ the ordered-tag SRAM (``u_np_ram``) MY in the west corner and the UIO SRAM (``u_
 east corner, so both pin edges face the logic in the middle. The free lists and ages fill the space
 between the SRAMs and the pin edge.
 
-The outlines in this section follow from the estimates. Recomputed from the first synthesis with the same rules (53% in the bank, aspect 1.3, a band 40% full), the flow uses a bank of 106.0 x 83.7 um and a die of 225.99 x 293.76 um with a 122.4 um band (runs 01 and 04).
-
 On the site and row grid (0.054 um by 0.27 um) the bank is 91.26 x 80.73 um (1,690 sites by 299 rows),
 which is 7,367 um² at 52.8% utilization. The bank is 0.88 times as tall as wide.
 
 Die and band
 ~~~~~~~~~~~~
 
-.. list-table:: Die sizes
+.. list-table:: Die sizes of the plan
    :header-rows: 1
 
    * - Figure
@@ -533,7 +532,7 @@ layers M4 (0.048 um pitch, a slot every 0.096 um) and M6 (0.064 um pitch, a slot
 band's M6 straps stop 8 um short of the west and east edges, so the pin slots there are net of no
 strap.
 
-.. list-table:: Pin slots
+.. list-table:: Pin slots of the plan
    :header-rows: 1
 
    * - Edge
@@ -565,6 +564,43 @@ and M5 at the mouth of the channel between ``u_bank2`` and ``u_bank3``.
 Each bank has 375 pins (interface specification, bank pins). Its pin edge is horizontal, so they use M3
 and M5 at one track in two, which takes about 15 um of the 91 um edge. Inputs use the west half of the
 edge, outputs the east half, and the clock pin is at the center.
+
+Built outline
+~~~~~~~~~~~~~
+
+The flow's floorplan builds these figures. The bank is sized from its synthesis after the second review
+(45,827 cells, run 14), and the die, band and pin spans follow from the bank as in the plan.
+
+.. list-table:: Built outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - bank
+     - 125.442 x 118.53 um (2,323 sites, 437 rows)
+     - about 14,800 um², the first bank's 8,815 um² after placement scaled by its cells with scan and
+       SRAMs (3,129 + 1,404.5 um² in the first synthesis, 6,207 + 1,404.5 um² after the second
+       review), at a width near the least die with
+       the band at most 40% full of the top's first synthesis
+   * - die width
+     - 264.924 um (4,906 sites)
+     - 2 x 125.442 bank + 10.0 channel + 2 x 2.0 margin = 264.884, on the site grid
+   * - die height
+     - 344.52 um (1,276 rows)
+     - 1.3 x 264.924 = 344.40, on the row grid, an aspect of 1.3004
+   * - band height
+     - 103.46 um, 120.53 to 223.99 um above the south edge
+     - 344.52 - 2 x 2.0 margin - 2 x 118.53 bank
+   * - west and east pin span
+     - 99.46 um, 122.53 to 221.99 um above the south edge
+     - band less 2 um at each end
+   * - south pin span
+     - 9.0 um, 127.94 to 136.94 um from the west edge
+     - channel mouth less 0.5 um at each end
+   * - bank pin spans
+     - 60.72 um for the inputs and 60.72 um for the outputs
+     - each half of the bank's pin edge less 1 um at each end, the clock pin at the center
 
 Channels
 ~~~~~~~~
