@@ -100,7 +100,7 @@ budget. Hold is met at the FF corner with a minimum delay of 0 ps outside on eve
 Pins
 ----
 
-The unit is 196.52 um wide and 255.48 um tall. Pin sides follow the data flow from the switch core on
+The unit is 264.924 um wide and 344.52 um tall. Pin sides follow the data flow from the switch core on
 the west to egress on the east. The exact order, pin by pin, is written by the pin placement step of the
 top's floorplan script, and the abstract LEF delivered with the views is the reference that the switch
 core matches.
@@ -125,8 +125,11 @@ core matches.
      - 138
      - M3, M5
 
-The west and east pins occupy about 86 um in the middle of each edge, where the band lies. No pin is
-placed along the banks.
+The west and east pins are spread over 99.46 um in the middle of each edge, from 122.53 to 221.99 um
+above the south edge, which is the band between the bank rows (120.53 to 223.99 um) less 2 um at each
+end. The south pins are spread over 9.0 um, from 127.94 to 136.94 um from the west edge. No pin is placed
+along the banks. These are the figures that the flow builds, with banks of 125.442 x 118.53 um. The
+specification derives the plan's outline from the estimates and gives the built one under Built outline.
 
 Scan
 ----
@@ -213,7 +216,7 @@ layout. Their timing is derated by 10% both ways, as for any cell with a typical
 Estimates
 ---------
 
-The cell counts (22,000 a bank and 28,000 at the top), the average cell areas, and the outline, band and
-pin spans derived from them are estimates until the first synthesis, after which the specification is
-updated. The logic power, the scan chain lengths, the insertion delay of each partition and the lookup
-latency at each bank are to be measured. Every figure that rests on the SRAM models is an estimate.
+Synthesis gives 45,827 cells a bank (run 14) and 72,831 at the top, 66,690 without buffers and ties
+(run 17), as the README's target table and the run table record them. The logic power, the scan chain
+lengths, the insertion delay of each partition and the lookup latency at each bank are to be measured.
+Every figure that rests on the SRAM models is an estimate.
