@@ -90,5 +90,5 @@ timing repair buffers in the flow's count).
    :width: 600
 
 The routed top after the repair stage (``6_final.gds`` of this run, drawn by
-``flow/scripts/layout_image.py``). ``signoff run`` and the own checks on it had not ended when this
-record was written.
+``flow/scripts/layout_image.py``). ``signoff run`` and the own checks on it had not ended when the
+machine stopped, and its build folder went with it, so this run has no sign-off result.
