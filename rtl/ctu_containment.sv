@@ -15,6 +15,7 @@ module ctu_containment (
   input  logic       error_grant,
   input  logic       sweep_grant,
   output logic       fenced,
+  output logic       closing,
   output logic       link_wait,
   output logic       walk_busy,
   output logic [7:0] walk_index,
@@ -28,6 +29,7 @@ module ctu_containment (
   logic       uncorrectable_pending;
   logic       cause;
   logic       drained;
+  logic       ending;
   logic       leave;
   logic       walk_active;
 
@@ -36,17 +38,22 @@ module ctu_containment (
   // the posted writes that the fence drops
   assign cause = !link_up || !port_enable || uncorrectable_pending;
   assign walk_busy = walk_active || error_valid;
-  assign drained = !walk_busy && !sweep_valid && mirror_empty && uio_busy == 4'd0 && credits_full;
-  assign leave = fenced && link_up && !link_wait && port_enable && drained;
+  assign drained = !walk_busy && !sweep_valid && mirror_empty && uio_busy == 4'd0;
+  assign ending = fenced && link_up && !link_wait && port_enable && drained;
+  assign leave = ending && credits_full;
   assign completion_reset = leave && uncorrectable_pending;
 
+  // both input streams are held while the fence closes, because every header taken while fenced takes an egress
+  // credit, and a header in every cycle would keep the credits from ever all returning
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fenced <= 1'b0;
+      closing <= 1'b0;
       uncorrectable_pending <= 1'b0;
       link_wait <= 1'b0;
     end else begin
       fenced <= fenced ? !leave : cause;
+      closing <= ending && !credits_full;
       uncorrectable_pending <= uncorrectable || (uncorrectable_pending && !leave);
       link_wait <= uncorrectable || (link_wait && link_up);
     end

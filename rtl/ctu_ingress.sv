@@ -4,6 +4,7 @@ module ctu_ingress (
   input  logic         scan_en,
   input  logic         configured,
   input  logic         fenced,
+  input  logic         closing,
 
   input  logic         req_valid,
   input  logic [130:0] req_hdr,
@@ -43,7 +44,8 @@ module ctu_ingress (
   input  logic         uio_pop
 );
 
-  // stream buffers; the request stream also stops while one more UIO write would leave its windows
+  // stream buffers; the request stream also stops while one more UIO write would leave its windows, and both stop
+  // while a fence closes
   logic         request_enable;
   logic         request_pop;
   logic         request_valid;
@@ -70,7 +72,7 @@ module ctu_ingress (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .enable    (configured),
+    .enable    (configured && !closing),
     .in_valid  (cpl_valid),
     .in_data   (cpl_hdr),
     .in_ready  (cpl_ready),
@@ -106,7 +108,7 @@ module ctu_ingress (
   assign snapshot_gap = accepted_count - posted_oldest_snapshot;
   assign window_kept = outstanding_gap < 9'd256 && !(posted_nonempty && snapshot_gap >= 9'd255);
   assign window_taken = outstanding_gap < 9'd255 && !(posted_nonempty && snapshot_gap >= 9'd254);
-  assign request_enable = configured && (uio_write_accepted ? window_taken : window_kept);
+  assign request_enable = configured && !closing && (uio_write_accepted ? window_taken : window_kept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

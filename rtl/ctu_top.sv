@@ -462,6 +462,7 @@ module ctu_top (
     logic         credits_full;
     logic [1:0]   error_bank;
     logic         walk_busy;
+    logic         closing;
 
     ctu_ingress u_ingress (
       .clk                    (clk),
@@ -469,6 +470,7 @@ module ctu_top (
       .scan_en                (scan_en),
       .configured             (core_configured),
       .fenced                 (fenced[p]),
+      .closing                (closing),
       .req_valid              (req_valid[p]),
       .req_hdr                (req_hdr[p][130:0]),
       .req_ready              (req_ready[p]),
@@ -556,6 +558,7 @@ module ctu_top (
       .error_grant       (fixed_grant[p][2] && error_valid),
       .sweep_grant       (fixed_grant[p][3]),
       .fenced            (fenced[p]),
+      .closing           (closing),
       .link_wait         (link_wait[p]),
       .walk_busy         (walk_busy),
       .walk_index        (walk_index),
