@@ -62,8 +62,21 @@ module ctu_allocator (
   // each port's fixed-target and flexible offers
   logic [3:0]      fixed_offer;
   logic [3:0][3:0] fixed_target;
+  logic [3:0][2:0] flex_eligible;
   logic [3:0]      flex_offer;
   logic [3:0]      flex_uio;
+  logic            uio_offered;
+
+  // a UIO head that needs a tag sits out the flexible choice while no bank offered UIO tags in the last cycle, so it
+  // does not hold back the posted release or the refused ordered request behind it. the register keeps the bank pins
+  // off the choice, and pass 2 still checks the uio_ready of the bank that it gives.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      uio_offered <= 1'b0;
+    end else begin
+      uio_offered <= uio_ready != 4'd0;
+    end
+  end
 
   for (genvar p = 0; p < 4; p++) begin : g_offer
     assign fixed_select[p] = first_from(fixed_valid[p], fixed_pointer[p]);
@@ -76,8 +89,9 @@ module ctu_allocator (
       end
     end
 
-    assign flex_select[p] = first_from_three(flex_valid[p], flex_pointer[p]);
-    assign flex_offer[p] = flex_valid[p] != 3'd0 && has_credit[p];
+    assign flex_eligible[p] = {flex_valid[p][2:1], flex_valid[p][0] && (!flex_needs_uio[p] || uio_offered)};
+    assign flex_select[p] = first_from_three(flex_eligible[p], flex_pointer[p]);
+    assign flex_offer[p] = flex_eligible[p] != 3'd0 && has_credit[p];
     assign flex_uio[p] = flex_select[p][0] && flex_needs_uio[p];
   end
 
