@@ -64,13 +64,24 @@ module ctu_top (
   logic [3:0][143:0]  egr_hdr;
   logic [3:0]         egr_ready;
 
+  // readys and egress valids fall as soon as rst_n is asserted, through a reset synchronizer of their own that keeps
+  // them off the core reset's large net. it may release a cycle apart from the core's, which is harmless because
+  // they rise only after the configuration has arrived.
+  logic port_rst_n;
+
+  ctu_reset_sync u_port_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (port_rst_n)
+  );
+
   assign req_valid = {req3_valid, req2_valid, req1_valid, req0_valid};
   assign req_hdr = {req3_hdr, req2_hdr, req1_hdr, req0_hdr};
-  assign {req3_ready, req2_ready, req1_ready, req0_ready} = req_ready;
+  assign {req3_ready, req2_ready, req1_ready, req0_ready} = req_ready & {4{port_rst_n}};
   assign cpl_valid = {cpl3_valid, cpl2_valid, cpl1_valid, cpl0_valid};
   assign cpl_hdr = {cpl3_hdr, cpl2_hdr, cpl1_hdr, cpl0_hdr};
-  assign {cpl3_ready, cpl2_ready, cpl1_ready, cpl0_ready} = cpl_ready;
-  assign {egr3_valid, egr2_valid, egr1_valid, egr0_valid} = egr_valid;
+  assign {cpl3_ready, cpl2_ready, cpl1_ready, cpl0_ready} = cpl_ready & {4{port_rst_n}};
+  assign {egr3_valid, egr2_valid, egr1_valid, egr0_valid} = egr_valid & {4{port_rst_n}};
   assign {egr3_hdr, egr2_hdr, egr1_hdr, egr0_hdr} = egr_hdr;
   assign egr_ready = {egr3_ready, egr2_ready, egr1_ready, egr0_ready};
 

@@ -119,8 +119,8 @@ reason = "toggle handshake, two-flop ctu_sync on each side"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_control.u_core_reset_sync.first_stage", "u_control.u_core_reset_sync.sync_rst_n"]
-reason = "asynchronous assertion, release through the core's reset synchronizer"
+to = ["u_control.u_core_reset_sync.first_stage", "u_control.u_core_reset_sync.sync_rst_n", "u_port_reset_sync.first_stage", "u_port_reset_sync.sync_rst_n"]
+reason = "asynchronous assertion, release through the core's reset synchronizer and the one that gates the stream readys and egress valids"
 
 [[crossing]]
 scheme = "reset"
