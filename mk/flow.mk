@@ -111,32 +111,46 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES_$(level)),$(eval $(call flow_stage,$(level),$(stage)))))
 
-# the bank's views for the top, one corner a session, from the stage named here;
-# the routed bank's GDS goes beside them
+# views of a level for the level above, one corner a session, the bank's from
+# the stage named here and the top's from its final database; a routed level's
+# GDS goes beside them
 FLOW_BANK_VIEW_STAGE ?= finish
+flow_view_stage_ctu_bank = $(FLOW_BANK_VIEW_STAGE)
+flow_view_stage_ctu_top := finish
+flow_view_corners_ctu_bank := slow typical fast
+flow_view_corners_ctu_top := slow fast
+# the top's views are also timed by the bank's Liberty, which its database does
+# not hold. Its SPEF is named so that a missing one stops the rule, where the
+# script would fall back to estimated parasitics.
+flow_view_inputs_ctu_top := $(call flow_results,ctu_top)/6_final.spef $(FLOW_BANK_VIEWS)/ctu_bank_slow.lib \
+  $(FLOW_BANK_VIEWS)/ctu_bank_fast.lib
 
-$(call flow_stamps,ctu_bank)/views.inputs: $(call flow_stamps,ctu_bank)/$(FLOW_BANK_VIEW_STAGE).done flow-force
-	@{ echo $(FLOW_BANK_VIEW_STAGE); sha256sum flow/scripts/abstract.tcl constraints/ctu_bank.sdc \
-	    $(call flow_results,ctu_bank)/$(flow_result_$(FLOW_BANK_VIEW_STAGE)) \
-	    $(if $(filter finish,$(FLOW_BANK_VIEW_STAGE)),$(call flow_results,ctu_bank)/6_final.gds); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: ctu_bank views inputs changed"; fi
+define flow_views
+$(call flow_stamps,$(1))/views.inputs: $(call flow_stamps,$(1))/$(flow_view_stage_$(1)).done flow-force
+	@{ echo $(flow_view_stage_$(1)); sha256sum flow/scripts/abstract.tcl constraints/$(1).sdc \
+	    $(call flow_results,$(1))/$(flow_result_$(flow_view_stage_$(1))) \
+	    $(if $(filter finish,$(flow_view_stage_$(1))),$(call flow_results,$(1))/6_final.gds) $(flow_view_inputs_$(1)); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) views inputs changed"; fi
 
-$(call flow_stamps,ctu_bank)/views.done: $(call flow_stamps,ctu_bank)/views.inputs
-	for corner in slow typical fast; do \
-	  $(call flow_orfs,ctu_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl CORNERS=$$corner \
-	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_DIR=$(FLOW_BANK_VIEWS) \
-	    ABSTRACT_STAGE=$(basename $(flow_result_$(FLOW_BANK_VIEW_STAGE))) || exit 1; \
+$(call flow_stamps,$(1))/views.done: $(call flow_stamps,$(1))/views.inputs
+	for corner in $(flow_view_corners_$(1)); do \
+	  $$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl CORNERS=$$$$corner \
+	    RUN_LOG_NAME_STEM=abstract_$$$$corner ABSTRACT_DIR=$(FLOW_BUILD)/$(1)/views \
+	    ABSTRACT_STAGE=$(basename $(flow_result_$(flow_view_stage_$(1)))) || exit 1; \
 	done
-	$(if $(filter finish,$(FLOW_BANK_VIEW_STAGE)),cp $(call flow_results,ctu_bank)/6_final.gds $(FLOW_BANK_VIEWS)/ctu_bank.gds)
-	@touch $@
+	$(if $(filter finish,$(flow_view_stage_$(1))),cp $(call flow_results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/views/$(1).gds)
+	@touch $$@
 
-.PHONY: flow-ctu_bank-views
-flow-ctu_bank-views: $(call flow_stamps,ctu_bank)/views.done
+.PHONY: flow-$(1)-views
+flow-$(1)-views: $(call flow_stamps,$(1))/views.done
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level))))
 
 $(call flow_stamps,ctu_top)/synth.inputs: $(call flow_stamps,ctu_bank)/views.done
 
 .PHONY: flow flow-force
-flow: flow-ctu_bank-finish flow-ctu_bank-views flow-ctu_top-finish
+flow: flow-ctu_bank-finish flow-ctu_bank-views flow-ctu_top-finish flow-ctu_top-views
 
 flow-force:
 

@@ -177,5 +177,6 @@ repeated here, and where it cannot serve the design the item stays open in `sign
 | `make signoff` | every level through the flow, `signoff run` on each level, then the own checks (outside CI) |
 | `make flow-ctu_bank-place`, `make flow-ctu_top-place` | one level through one stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `repair` at the top only, `finish`); each stage is redone when the content of its inputs changes |
 | `make flow-ctu_bank-views` | the bank's LEF, Liberty for each corner (one corner a session) and GDS for the top |
+| `make flow-ctu_top-views` | the top's LEF abstract, Liberty at SS and FF (one corner a session) and GDS for chip integration, also built by `make flow` |
 
 `build/` holds every product. It may be a link to a cache folder.
