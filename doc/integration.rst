@@ -180,7 +180,10 @@ so the chip's own drop to the unit's straps comes on top of that share.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make flow`` builds every view from a clean checkout, and ``make signoff`` runs it first. The views of
+a level are written from its final database and SPEF, one corner in each session, by ``make
+flow-ctu_top-views`` and ``make flow-ctu_bank-views``. In the paths below, ``LEVEL`` is ``ctu_top`` or
+``ctu_bank``.
 
 .. list-table:: Views
    :header-rows: 1
@@ -188,24 +191,45 @@ The Makefile builds every view from a clean checkout.
    * - View
      - Level
      - Corners or modes
+     - Path
    * - GDS
-     - ``ctu_top`` with the banks assembled
+     - ``ctu_top`` with the banks assembled, ``ctu_bank``
      - one
+     - ``build/flow/LEVEL/views/LEVEL.gds``
    * - LEF abstract
      - ``ctu_top``, and ``ctu_bank`` for reference
      - one
+     - ``build/flow/LEVEL/views/LEVEL.lef``
    * - Liberty timing model
      - ``ctu_top``, ``ctu_bank``
-     - SS 0.63 V 100 C, FF 0.77 V 25 C
+     - SS 0.63 V 100 C, FF 0.77 V 0 C
+     - ``build/flow/LEVEL/views/LEVEL_slow.lib``, ``LEVEL_fast.lib``
+   * - Clock arrival
+     - ``ctu_top``, ``ctu_bank``
+     - SS
+     - ``build/flow/LEVEL/views/LEVEL_clock.txt``
    * - Verilog netlist
-     - ``ctu_top`` with the banks
+     - ``ctu_top`` with the banks as instances, ``ctu_bank``
      - one
+     - ``build/flow/LEVEL/results/asap7/LEVEL/base/6_final.v``
    * - SPEF
      - ``ctu_top``, ``ctu_bank``
      - SS, FF
+     - ``build/flow/LEVEL/results/asap7/LEVEL/base/6_final.spef``
    * - SDC
      - ``ctu_top``, ``ctu_bank``
      - ``func``, ``shift``
+     - ``constraints/LEVEL.sdc``
+
+The Liberty models are timed in the flow's mode, which is the functional clock with ``scan_en`` free,
+and without the SDC's drivers and loads, because the model would fold them into every arc. The bank
+also has a typical model, ``ctu_bank_typical.lib``, for the top's sign-off. The clock arrival file
+gives the number of sinks and their least, mean and greatest arrival in ps from an ideal edge at
+``clk``. At the top the sinks are its registers, its SRAMs and the bank clock pins.
+
+The kit has one set of extraction rules, so the flow's SPEF serves both corners. ``make signoff`` also
+writes sign-off's own extraction of each corner to ``build/signoff/LEVEL/parasitics/SS.spef`` and
+``FF.spef``. The SDC selects its mode by ``SIGNOFF_MODE`` and defaults to ``func``.
 
 The SRAMs are abstract models with a typical view only, and the GDS holds their outlines without
 layout. Their timing is derated by 10% both ways, as for any cell with a typical view only.
