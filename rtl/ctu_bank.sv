@@ -146,6 +146,7 @@ module ctu_bank #(
   end
 
   // tag state
+  // while rst_n is asserted, cfg_epoch high marks a reset of both domains, which clears the generations
   logic [TAGS-1:0] np_valid;
   logic [TAGS-1:0] np_expired;
   logic [TAGS-1:0] np_pending;
@@ -171,6 +172,7 @@ module ctu_bank #(
   ) u_np_tags (
     .clk(clk),
     .rst_n(bank_rst_n),
+    .clear(in_epoch),
     .tick(in_tick),
     .allocate(np_allocate),
     .free(np_free),
@@ -187,6 +189,7 @@ module ctu_bank #(
   ) u_uio_tags (
     .clk(clk),
     .rst_n(bank_rst_n),
+    .clear(in_epoch),
     .tick(in_tick),
     .allocate(uio_allocate),
     .free(uio_free),

@@ -3,6 +3,7 @@ module ctu_bank_tags #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic clear,
   input  logic tick,
   input  logic [TAGS-1:0] allocate,
   input  logic [TAGS-1:0] free,
@@ -26,12 +27,23 @@ module ctu_bank_tags #(
   end
 
   // advanced each time the unit itself ends the tag
+  // A reset ends every outstanding tag, so its first cycle advances their generations as well, and the generations
+  // live through the reset. A reset of both domains (clear from its second cycle on) sets them to 0.
+  logic running;
+  logic restart;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    running <= rst_n;
+  end
+
+  assign restart = running && !rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && !running && clear) begin
       generation <= '0;
     end else begin
       for (int i = 0; i < TAGS; i++) begin
-        if (advance[i]) begin
+        if (advance[i] || (restart && valid[i])) begin
           generation[i] <= generation[i] + 2'd1;
         end
       end

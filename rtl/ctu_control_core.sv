@@ -59,10 +59,12 @@ module ctu_control_core (
   end
 
   // epoch, taken from the first transfer after a core reset and held through APB resets
+  // While the core is in reset the epoch output is high when the APB side is in reset too, which tells the banks to
+  // clear the tag generations instead of advancing them.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       epoch_taken <= 1'b0;
-      core_epoch <= 1'b0;
+      core_epoch <= !apb_active;
     end else if (config_receive && !epoch_taken) begin
       epoch_taken <= 1'b1;
       core_epoch <= config_epoch;
