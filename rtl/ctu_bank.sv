@@ -370,9 +370,15 @@ module ctu_bank #(
   assign uio_free = ({TAGS{free_check && in_class}} & target_select & uio_eligible) | ({TAGS{in_sweep}} & pick_first) | ({TAGS{late_uio}} & late_select);
 
   // state word and error injection
+  localparam int INJECTIONS = 4;
+
   logic [56:0] state;
   logic [63:0] encoded;
-  logic [1:0] inject_armed;
+  logic [INJECTIONS-1:0][1:0] inject_armed;
+  logic [INJECTIONS-1:0] inject_held;
+  logic [INJECTIONS-1:0] inject_open;
+  logic [INJECTIONS-1:0] inject_open_after;
+  logic inject_take;
   logic [63:0] write_word;
 
   // only a UIO write has class 3, so the write flag needs no decode of the operation
@@ -392,17 +398,45 @@ module ctu_bank #(
     .word(encoded)
   );
 
+  // armed injections in arrival order, entry 0 next, kind 0 for an empty entry
+  // An arming that finds every entry held is lost. The entry that an arming takes is decoded from the entries alone,
+  // before and after the shift of an allocation, so the allocation only steers the last mux.
+  logic [INJECTIONS-1:0][1:0] inject_shifted;
+
+  assign inject_shifted = {2'd0, inject_armed[INJECTIONS-1:1]};
+
+  always_comb begin
+    for (int k = 0; k < INJECTIONS; k++) begin
+      inject_held[k] = inject_armed[k] != 2'd0;
+    end
+    inject_open[0] = !inject_held[0];
+    for (int k = 1; k < INJECTIONS; k++) begin
+      inject_open[k] = !inject_held[k] && inject_held[k-1];
+    end
+    for (int k = 0; k < INJECTIONS - 1; k++) begin
+      inject_open_after[k] = inject_open[k+1];
+    end
+    inject_open_after[0] = inject_open[1] || inject_open[0];
+    inject_open_after[INJECTIONS-1] = inject_held[INJECTIONS-1];
+  end
+
+  assign inject_take = in_alloc_np || alloc_uio_act;
+
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
-      inject_armed <= 2'd0;
-    end else if (in_inject != 2'd0) begin
-      inject_armed <= in_inject;
-    end else if (in_alloc_np || alloc_uio_act) begin
-      inject_armed <= 2'd0;
+      inject_armed <= '0;
+    end else begin
+      for (int k = 0; k < INJECTIONS; k++) begin
+        if (inject_take) begin
+          inject_armed[k] <= in_inject != 2'd0 && inject_open_after[k] ? in_inject : inject_shifted[k];
+        end else if (in_inject != 2'd0 && inject_open[k]) begin
+          inject_armed[k] <= in_inject;
+        end
+      end
     end
   end
 
-  assign write_word = encoded ^ {62'd0, inject_armed[1], |inject_armed};
+  assign write_word = encoded ^ {62'd0, inject_armed[0][1], inject_held[0]};
 
   // stage 4 SRAM access
   logic [63:0] np_read;
