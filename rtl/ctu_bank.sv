@@ -696,32 +696,29 @@ module ctu_bank #(
   end
 
   // expiry scan, round robin over ordered then UIO tags from the tag after the last one offered
+  // The tags of the last group up to the last one offered sit out until the scan leaves that group. A scan that finds
+  // nothing else restarts from the lowest tag a cycle later.
+  logic [2*TAGS-1:0] expiry_pending;
   logic [2*TAGS-1:0] expiry_request;
   logic [2*GROUPS-1:0] expiry_group_request;
   logic [2*GROUPS-1:0] expiry_group_after;
   logic [2*GROUPS-1:0] expiry_group_last;
   logic [15:0] expiry_member_after;
-  logic [2*TAGS-1:0] expiry_later;
-  logic [2*GROUPS-1:0] expiry_later_group;
-  logic expiry_any;
-  logic expiry_later_found;
-  logic [2*TAGS-1:0] expiry_any_first;
-  logic [2*TAGS-1:0] expiry_later_first;
-  logic [INDEX:0] expiry_any_index;
-  logic [INDEX:0] expiry_later_index;
+  logic [2*GROUPS-1:0] expiry_group_later;
+  logic [2*GROUPS-1:0] expiry_group_choice;
   logic expiry_found;
   logic [2*TAGS-1:0] expiry_first;
   logic [INDEX:0] expiry_index;
   logic expiry_idle;
   logic expiry_staged;
 
-  assign expiry_request = {uio_pending, np_pending};
+  assign expiry_pending = {uio_pending, np_pending};
 
   // the start is decoded from exp_index a cycle later, which is still before the scan offers again
   always_ff @(posedge clk) begin
     for (int g = 0; g < 2 * GROUPS; g++) begin
-      expiry_group_after[g] <= (INDEX + 1 - 4)'(g) > {exp_class, exp_index[INDEX-1:4]};
-      expiry_group_last[g] <= (INDEX + 1 - 4)'(g) == {exp_class, exp_index[INDEX-1:4]};
+      expiry_group_after[g] <= (expiry_idle && !expiry_found) || (INDEX + 1 - 4)'(g) > {exp_class, exp_index[INDEX-1:4]};
+      expiry_group_last[g] <= !(expiry_idle && !expiry_found) && (INDEX + 1 - 4)'(g) == {exp_class, exp_index[INDEX-1:4]};
     end
     for (int m = 0; m < 16; m++) begin
       expiry_member_after[m] <= 4'(m) > exp_index[3:0];
@@ -730,35 +727,22 @@ module ctu_bank #(
 
   always_comb begin
     for (int g = 0; g < 2 * GROUPS; g++) begin
+      expiry_request[g*16 +: 16] = expiry_pending[g*16 +: 16] & ~({16{expiry_group_last[g]}} & ~expiry_member_after);
       expiry_group_request[g] = |expiry_request[g*16 +: 16];
-      expiry_later[g*16 +: 16] = expiry_request[g*16 +: 16] & ({16{expiry_group_after[g]}} | ({16{expiry_group_last[g]}} & expiry_member_after));
-      expiry_later_group[g] = |expiry_later[g*16 +: 16];
     end
+    expiry_group_later = expiry_group_request & (expiry_group_after | expiry_group_last);
+    expiry_group_choice = expiry_group_later != '0 ? expiry_group_later : expiry_group_request;
   end
 
   ctu_bank_first #(
     .WIDTH(2 * TAGS)
   ) u_expiry (
     .request(expiry_request),
-    .group_request(expiry_group_request),
-    .found(expiry_any),
-    .first(expiry_any_first),
-    .index(expiry_any_index)
+    .group_request(expiry_group_choice),
+    .found(expiry_found),
+    .first(expiry_first),
+    .index(expiry_index)
   );
-
-  ctu_bank_first #(
-    .WIDTH(2 * TAGS)
-  ) u_expiry_later (
-    .request(expiry_later),
-    .group_request(expiry_later_group),
-    .found(expiry_later_found),
-    .first(expiry_later_first),
-    .index(expiry_later_index)
-  );
-
-  assign expiry_found = expiry_any;
-  assign expiry_first = expiry_later_found ? expiry_later_first : expiry_any_first;
-  assign expiry_index = expiry_later_found ? expiry_later_index : expiry_any_index;
 
   // a tag is marked reported when it is taken into exp_index, so a tag freed and allocated again while offered is reported again
   assign expiry_idle = !exp_valid && !expiry_staged;
