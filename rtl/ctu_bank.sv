@@ -146,6 +146,7 @@ module ctu_bank #(
   end
 
   // tag state
+  // while rst_n is asserted, cfg_epoch high marks a reset of both domains, which clears the generations
   logic [TAGS-1:0] np_valid;
   logic [TAGS-1:0] np_expired;
   logic [TAGS-1:0] np_pending;
@@ -171,6 +172,7 @@ module ctu_bank #(
   ) u_np_tags (
     .clk(clk),
     .rst_n(bank_rst_n),
+    .clear(in_epoch),
     .tick(in_tick),
     .allocate(np_allocate),
     .free(np_free),
@@ -187,6 +189,7 @@ module ctu_bank #(
   ) u_uio_tags (
     .clk(clk),
     .rst_n(bank_rst_n),
+    .clear(in_epoch),
     .tick(in_tick),
     .allocate(uio_allocate),
     .free(uio_free),
@@ -367,9 +370,15 @@ module ctu_bank #(
   assign uio_free = ({TAGS{free_check && in_class}} & target_select & uio_eligible) | ({TAGS{in_sweep}} & pick_first) | ({TAGS{late_uio}} & late_select);
 
   // state word and error injection
+  localparam int INJECTIONS = 4;
+
   logic [56:0] state;
   logic [63:0] encoded;
-  logic [1:0] inject_armed;
+  logic [INJECTIONS-1:0][1:0] inject_armed;
+  logic [INJECTIONS-1:0] inject_held;
+  logic [INJECTIONS-1:0] inject_open;
+  logic [INJECTIONS-1:0] inject_open_after;
+  logic inject_take;
   logic [63:0] write_word;
 
   // only a UIO write has class 3, so the write flag needs no decode of the operation
@@ -389,17 +398,45 @@ module ctu_bank #(
     .word(encoded)
   );
 
+  // armed injections in arrival order, entry 0 next, kind 0 for an empty entry
+  // An arming that finds every entry held is lost. The entry that an arming takes is decoded from the entries alone,
+  // before and after the shift of an allocation, so the allocation only steers the last mux.
+  logic [INJECTIONS-1:0][1:0] inject_shifted;
+
+  assign inject_shifted = {2'd0, inject_armed[INJECTIONS-1:1]};
+
+  always_comb begin
+    for (int k = 0; k < INJECTIONS; k++) begin
+      inject_held[k] = inject_armed[k] != 2'd0;
+    end
+    inject_open[0] = !inject_held[0];
+    for (int k = 1; k < INJECTIONS; k++) begin
+      inject_open[k] = !inject_held[k] && inject_held[k-1];
+    end
+    for (int k = 0; k < INJECTIONS - 1; k++) begin
+      inject_open_after[k] = inject_open[k+1];
+    end
+    inject_open_after[0] = inject_open[1] || inject_open[0];
+    inject_open_after[INJECTIONS-1] = inject_held[INJECTIONS-1];
+  end
+
+  assign inject_take = in_alloc_np || alloc_uio_act;
+
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
-      inject_armed <= 2'd0;
-    end else if (in_inject != 2'd0) begin
-      inject_armed <= in_inject;
-    end else if (in_alloc_np || alloc_uio_act) begin
-      inject_armed <= 2'd0;
+      inject_armed <= '0;
+    end else begin
+      for (int k = 0; k < INJECTIONS; k++) begin
+        if (inject_take) begin
+          inject_armed[k] <= in_inject != 2'd0 && inject_open_after[k] ? in_inject : inject_shifted[k];
+        end else if (in_inject != 2'd0 && inject_open[k]) begin
+          inject_armed[k] <= in_inject;
+        end
+      end
     end
   end
 
-  assign write_word = encoded ^ {62'd0, inject_armed[1], |inject_armed};
+  assign write_word = encoded ^ {62'd0, inject_armed[0][1], inject_held[0]};
 
   // stage 4 SRAM access
   logic [63:0] np_read;
@@ -658,28 +695,50 @@ module ctu_bank #(
     end
   end
 
-  // expiry scan, ordered tags before UIO tags
+  // expiry scan, round robin over ordered then UIO tags from the tag after the last one offered
+  // The tags of the last group up to the last one offered sit out until the scan leaves that group. A scan that finds
+  // nothing else restarts from the lowest tag a cycle later.
+  logic [2*TAGS-1:0] expiry_pending;
   logic [2*TAGS-1:0] expiry_request;
   logic [2*GROUPS-1:0] expiry_group_request;
+  logic [2*GROUPS-1:0] expiry_group_after;
+  logic [2*GROUPS-1:0] expiry_group_last;
+  logic [15:0] expiry_member_after;
+  logic [2*GROUPS-1:0] expiry_group_later;
+  logic [2*GROUPS-1:0] expiry_group_choice;
   logic expiry_found;
   logic [2*TAGS-1:0] expiry_first;
   logic [INDEX:0] expiry_index;
   logic expiry_idle;
   logic expiry_staged;
 
-  assign expiry_request = {uio_pending, np_pending};
+  assign expiry_pending = {uio_pending, np_pending};
+
+  // the start is decoded from exp_index a cycle later, which is still before the scan offers again
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 2 * GROUPS; g++) begin
+      expiry_group_after[g] <= (expiry_idle && !expiry_found) || (INDEX + 1 - 4)'(g) > {exp_class, exp_index[INDEX-1:4]};
+      expiry_group_last[g] <= !(expiry_idle && !expiry_found) && (INDEX + 1 - 4)'(g) == {exp_class, exp_index[INDEX-1:4]};
+    end
+    for (int m = 0; m < 16; m++) begin
+      expiry_member_after[m] <= 4'(m) > exp_index[3:0];
+    end
+  end
 
   always_comb begin
     for (int g = 0; g < 2 * GROUPS; g++) begin
+      expiry_request[g*16 +: 16] = expiry_pending[g*16 +: 16] & ~({16{expiry_group_last[g]}} & ~expiry_member_after);
       expiry_group_request[g] = |expiry_request[g*16 +: 16];
     end
+    expiry_group_later = expiry_group_request & (expiry_group_after | expiry_group_last);
+    expiry_group_choice = expiry_group_later != '0 ? expiry_group_later : expiry_group_request;
   end
 
   ctu_bank_first #(
     .WIDTH(2 * TAGS)
   ) u_expiry (
     .request(expiry_request),
-    .group_request(expiry_group_request),
+    .group_request(expiry_group_choice),
     .found(expiry_found),
     .first(expiry_first),
     .index(expiry_index)
