@@ -2852,17 +2852,37 @@ module ctu_tb;
 
   // watchdog
 
+  function automatic realtime test_limit(input string name);
+    case (name)
+      "reset_crossing": return 300000.0;
+      "workload", "ordering", "linkdown": return 60000.0;
+      default: return 60000.0;
+    endcase
+  endfunction
+
+  // the tests after the first, from +then=A,B
+  function automatic void split_names(input string list, ref string names[$]);
+    int from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from)
+          names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
-    realtime limit = 400000.0;
+    realtime limit;
+    string names[$];
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    case (test)
-      "reset_crossing": limit = 300000.0;
-      "workload", "ordering", "linkdown": limit = 60000.0;
-      default: limit = 60000.0;
-    endcase
-    if ($test$plusargs("then="))
-      limit += 60000.0;
+    limit = test_limit(test);
+    if ($value$plusargs("then=%s", then_test)) begin
+      split_names(then_test, names);
+      foreach (names[i])
+        limit += test_limit(names[i]);
+    end
     #(limit);
     $display("BENCH FAIL: watchdog: test %s still running at %0.1f ns", test, $realtime);
     model.summary();
@@ -2933,8 +2953,14 @@ module ctu_tb;
 
     run_test(test);
     if ($value$plusargs("then=%s", then_test)) begin
-      fresh_start({test, " then ", then_test});
-      run_test(then_test);
+      string names[$];
+      string previous = test;
+      split_names(then_test, names);
+      foreach (names[i]) begin
+        fresh_start({previous, " then ", names[i]});
+        run_test(names[i]);
+        previous = names[i];
+      end
     end
 
     drain(3000, "end of test");
