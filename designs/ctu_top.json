@@ -65,7 +65,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=ordering +seed=2",
+      "+test=ordering +then=posted_behind_uio +seed=2",
       "+test=linkdown +then=fence_order +seed=3",
       "+test=timeout +then=late_completion +seed=4",
       "+test=ecc +then=ecc_fence +seed=5",
@@ -73,9 +73,9 @@
       "+test=window +then=uio_write_fence +seed=7",
       "+test=backpressure +then=uio_exhausted +seed=8",
       "+test=reset_core +seed=9",
-      "+test=reset_apb +seed=10",
+      "+test=reset_apb +then=reset_outputs +seed=10",
       "+test=reset_both +seed=11",
-      "+test=reset_crossing +seed=12"
+      "+test=reset_crossing +then=fence_end_traffic +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

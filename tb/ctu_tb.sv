@@ -7,6 +7,11 @@ module ctu_tb;
   localparam realtime RESET_LENGTH = 320.0;
   localparam realtime CONFIG_DELAY = 160.0;
 
+  // cycles from the moment a fence's end conditions hold to the first request issued normally
+  localparam int FENCE_END_BOUND = 64;
+  // cycles in which posted writes and an ordered read pass a UIO read that waits for a tag
+  localparam int POSTED_RELEASE_BOUND = 100;
+
   localparam logic [11:0] ADDRESS_CTRL = 12'h000;
   localparam logic [11:0] ADDRESS_TIMEOUT = 12'h004;
   localparam logic [11:0] ADDRESS_ECC_INJECT = 12'h008;
@@ -2850,12 +2855,201 @@ module ctu_tb;
     drain(3000, "after the fence walk");
   endtask
 
+  function automatic int issued_live(input int port);
+    int count = 0;
+    foreach (model.live[serial]) begin
+      if (model.live[serial].port == port && model.live[serial].state == REQUEST_ISSUED)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // a fence ends once its conditions hold, although its port presents an ordered read in every cycle
+  task automatic fence_end_under_requests(input bit by_enable, input string what);
+    int port = 1;
+    int fell;
+    int start;
+    int refused_from;
+    int issued_before;
+    string condition = by_enable ? "CTRL.port_enable[1] returned to 1" : "link_up[1] rose";
+    traffic(port, 0, 1, 0, 0);
+    cycles(100);
+    fell = cycle;
+    if (by_enable)
+      set_ctrl(4'b1101);
+    else
+      link_down(port);
+    cycles(30);
+    fabric.enabled[port] = 0;
+    fabric.forget_port(port);
+    start = cycle;
+    while (issued_live(port) > 0 && cycle - start < 2000)
+      @(posedge clk);
+    if (issued_live(port) > 0)
+      model.fail($sformatf("%s: %0d tags of port %0d still outstanding 2000 cycles into its fence", what,
+                           issued_live(port), port));
+    while (cycle - fell < 300)
+      @(posedge clk);
+    fabric.enabled[port] = 1;
+    refused_from = model.count_generated;
+    issued_before = model.issue_count[port];
+
+    // every tag is free, so the fence can end once the link is up or the port enabled
+    if (by_enable) begin
+      model.fence_set(port, PORT_UNSURE);
+      ctrl_value = 4'b1111;
+      apb_write(ADDRESS_CTRL, 32'h0000000F);
+      // the write takes effect in the core within 16 pclk periods
+      #(16.0 * PCLK_PERIOD);
+    end else begin
+      off_edge(0.59);
+      link_up[port] = 1'b1;
+      model.fence_set(port, PORT_UNSURE);
+    end
+    start = cycle;
+    while (model.issue_count[port] == issued_before && cycle - start < FENCE_END_BOUND)
+      @(posedge clk);
+    if (model.issue_count[port] == issued_before) begin
+      model.fail($sformatf("%s: port %0d still fenced %0d cycles after %s with every tag free, while req%0d presents an ordered read in every cycle (%0d generated completions meanwhile)",
+                           what, port, cycle - start, condition, port, model.count_generated - refused_from));
+    end else begin
+      $display("%s: first ordered request issued %0d cycles after the end conditions held", what, cycle - start);
+      issued_before = model.issue_count[port];
+      cycles(200);
+      if (model.issue_count[port] - issued_before < 50)
+        model.fail($sformatf("%s: only %0d ordered requests of port %0d issued in the 200 cycles after its fence ended", what,
+                             model.issue_count[port] - issued_before, port));
+    end
+    traffic_stop();
+    while (request_queue[port].size() > 0 || presenting_request[port])
+      @(posedge clk);
+    wait_unfenced(port, what);
+    drain(2000, what);
+  endtask
+
+  task automatic test_fence_end_traffic();
+    fabric.delay_low = 4;
+    fabric.delay_high = 16;
+    fabric.error_percent = 0;
+    fabric.split_percent = 0;
+    fence_end_under_requests(0, "fence end at link up under sustained requests");
+    fence_end_under_requests(1, "fence end at port enable under sustained requests");
+    check_counters("fence end under sustained requests");
+  endtask
+
+  // posted writes and ordered requests pass a UIO read that waits for a tag
+  task automatic test_posted_behind_uio();
+    ctu_request fill[$];
+    ctu_request uio;
+    ctu_request posted[$];
+    ctu_request ordered;
+    int issued = 0;
+    int start;
+    bit done;
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    for (int i = 0; i < 3 * 360; i++) begin
+      fill.push_back(send(i % 3, KIND_UIO_READ, ANSWER_HOLD));
+      fill[i].carries_data = 0;
+    end
+    wait_allocation_stops(fill, "UIO tags taken by ports 0 to 2");
+    foreach (fill[i]) begin
+      if (fill[i].state == REQUEST_ISSUED)
+        issued++;
+    end
+    if (issued < 1024 - 16)
+      model.fail($sformatf("allocation stopped at %0d UIO tags of ports 0 to 2, so a bank still offers UIO tags", issued));
+
+    // port 3 has no UIO write outstanding
+    uio = send(3, KIND_UIO_READ, ANSWER_HOLD);
+    uio.carries_data = 0;
+    for (int i = 0; i < 6; i++)
+      posted.push_back(send(3, KIND_POSTED));
+    ordered = send(3, KIND_ORDERED);
+    wait_state(ordered, REQUEST_PENDING, 100, "ordered read behind a UIO read that waits for a tag");
+    start = cycle;
+    do begin
+      @(posedge clk);
+      done = ordered.state >= REQUEST_ISSUED;
+      foreach (posted[i])
+        done &= posted[i].state == REQUEST_ENDED;
+    end while (!done && cycle - start < POSTED_RELEASE_BOUND);
+    foreach (posted[i]) begin
+      if (posted[i].state != REQUEST_ENDED)
+        model.fail($sformatf("%s accepted in cycle %0d still queued %0d cycles after the last request of port 3, behind %s that waits for a UIO tag",
+                             posted[i].describe(), posted[i].accept_cycle, cycle - start, uio.describe()));
+    end
+    if (ordered.state < REQUEST_ISSUED)
+      model.fail($sformatf("%s accepted in cycle %0d not issued %0d cycles later, behind %s that waits for a UIO tag",
+                           ordered.describe(), ordered.accept_cycle, cycle - start, uio.describe()));
+    if (uio.state != REQUEST_PENDING)
+      model.fail($sformatf("%s took tag %h while no bank had four free UIO tags", uio.describe(), uio.tag));
+
+    uio.answer = ANSWER_NORMAL;
+    foreach (fill[i]) begin
+      if (fill[i].state != REQUEST_ISSUED)
+        fill[i].answer = ANSWER_NORMAL;
+    end
+    fabric.release_all(1, 30);
+    foreach (fill[i])
+      wait_ended(fill[i], END_COMPLETION, 3000, "UIO reads once the tags are answered");
+    wait_ended(uio, END_COMPLETION, 500, "UIO read that waited for a tag");
+    drain(2000, "posted writes behind a UIO read that waits for a tag");
+    check_counters("posted writes behind a UIO read that waits for a tag");
+  endtask
+
+  // readys and egress valids fall with rst_n, before the next rising edge of clk samples them
+  task automatic test_reset_outputs();
+    real fractions [3] = '{0.2, 0.5, 0.8};
+    realtime released;
+    fabric.delay_low = 4;
+    fabric.delay_high = 16;
+    foreach (fractions[i]) begin
+      int edges;
+      int start;
+      bit reported = 0;
+      for (int p = 0; p < 4; p++)
+        traffic(p, 30, 25, 25, 20);
+      cycles(300);
+      start = cycle;
+      do
+        @(posedge clk);
+      while (!(req_ready === 4'hF && cpl_ready === 4'hF && egr_valid !== 4'd0) && cycle - start < 200);
+      #(clk_period * fractions[i]);
+      traffic_stop();
+      core_reset_assert();
+      edges = cycle;
+      while (cycle - edges < 3) begin
+        #(clk_period / 16.0);
+        if (!reported && (req_ready !== 4'd0 || cpl_ready !== 4'd0 || egr_valid !== 4'd0)) begin
+          reported = 1;
+          model.fail($sformatf("rst_n asserted at %0.2f of a clk cycle: %0.3f ns later, %s rising edge of clk, req ready %b, cpl ready %b, egr valid %b",
+                               fractions[i], $realtime - core_reset_at,
+                               cycle == edges ? "before the first" : $sformatf("after rising edge %0d", cycle - edges),
+                               req_ready, cpl_ready, egr_valid));
+        end
+      end
+      while ($realtime - core_reset_at < RESET_LENGTH)
+        #0.1;
+      fences_from_configuration();
+      rst_n = 1'b1;
+      released = $realtime;
+      wait_readys(released, $sformatf("core reset at %0.2f of a clk cycle", fractions[i]));
+    end
+    for (int p = 0; p < 4; p++)
+      traffic(p, 30, 25, 25, 20);
+    cycles(300);
+    drain(3000, "after core resets in mid-cycle");
+    check_counters("core resets in mid-cycle");
+  endtask
+
   // watchdog
 
   function automatic realtime test_limit(input string name);
     case (name)
       "reset_crossing": return 300000.0;
       "workload", "ordering", "linkdown": return 60000.0;
+      "fence_end_traffic", "posted_behind_uio", "reset_outputs": return 60000.0;
       default: return 60000.0;
     endcase
   endfunction
@@ -2931,6 +3125,9 @@ module ctu_tb;
       "split_uio": test_split_uio();
       "uio_write_fence": test_uio_write_fence();
       "fence_order": test_fence_order();
+      "fence_end_traffic": test_fence_end_traffic();
+      "posted_behind_uio": test_posted_behind_uio();
+      "reset_outputs": test_reset_outputs();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
   endtask
