@@ -589,6 +589,12 @@ package ctu_reference;
         completion.reason = "ordered completion on a fenced port";
         return;
       end
+      // a completion for a request from before a core reset is unexpected, whatever request holds its tag now
+      if (completion.intended != null && completion.intended.epoch != epoch) begin
+        completion.expect_drop = 1;
+        completion.reason = $sformatf("sent for %s from before a core reset", completion.intended.describe());
+        return;
+      end
       if (header[45] !== tag_epoch) begin
         completion.expect_drop = 1;
         completion.reason = "fabric tag of another epoch";
@@ -908,6 +914,8 @@ package ctu_reference;
       int tag = tag_base(completion.header[45:32]);
       ctu_request candidate;
       if (completion.lost || completion.fence_drop || completion.header[45] !== tag_epoch || !tag_owner.exists(tag))
+        return;
+      if (completion.intended != null && completion.intended.epoch != epoch)
         return;
       candidate = tag_owner[tag];
       if (candidate == completion.owner || candidate.tag != completion.header[45:32] || candidate.port != completion.port ||

@@ -11,6 +11,8 @@ module ctu_tb;
   localparam int FENCE_END_BOUND = 64;
   // cycles in which posted writes and an ordered read pass a UIO read that waits for a tag
   localparam int POSTED_RELEASE_BOUND = 100;
+  // cycles from allocation to the end of an unanswered request at TIMEOUT 200, three periods and queueing
+  localparam int EXPIRY_BOUND = 3000;
 
   localparam logic [11:0] ADDRESS_CTRL = 12'h000;
   localparam logic [11:0] ADDRESS_TIMEOUT = 12'h004;
@@ -2998,6 +3000,171 @@ module ctu_tb;
     check_counters("posted writes behind a UIO read that waits for a tag");
   endtask
 
+  // rst_n alone, long enough after the configuration that it counts as a reset of the core alone
+  task automatic core_reset_alone(input string what);
+    realtime released;
+    off_edge(0.43);
+    core_reset_assert();
+    while ($realtime - core_reset_at < RESET_LENGTH)
+      #0.1;
+    fences_from_configuration();
+    rst_n = 1'b1;
+    released = $realtime;
+    wait_readys(released, what);
+    #(40.0 * PCLK_PERIOD);
+  endtask
+
+  // a completion held by the fabric across two core resets meets a new request on the same tag
+  task automatic stale_after_core_resets(input int kind, input string what);
+    ctu_request first;
+    ctu_request second;
+    ctu_completion stale;
+    int start;
+    core_reset_alone(what);
+    first = send(0, kind, ANSWER_HOLD);
+    first.header[105:96] = 10'd1;
+    first.carries_data = 0;
+    wait_state(first, REQUEST_ISSUED, 200, what);
+    fabric.forget_request(first);
+    core_reset_alone(what);
+    core_reset_alone(what);
+    second = send(0, kind, ANSWER_HOLD);
+    second.header[105:96] = 10'd1;
+    second.carries_data = 0;
+    wait_state(second, REQUEST_ISSUED, 200, what);
+    $display("%s: %s took tag %h before two core resets, %s takes %h after them", what, first.describe(), first.tag,
+             second.describe(), second.tag);
+    stale = model.make_completion(0, first.tag, first, 1, 4, 0);
+    fabric.schedule(0, stale, cycle + 2);
+    start = cycle;
+    while (!stale.accepted && cycle - start < 100)
+      @(posedge clk);
+    cycles(30);
+    if (!stale.accepted)
+      model.fail($sformatf("%s: cpl0 never took the completion of %s", what, first.describe()));
+    if (stale.restored)
+      model.fail($sformatf("%s: completion %0d of %s, issued with tag %h before two core resets, left on egr0 for %s on tag %h",
+                           what, stale.serial, first.describe(), first.tag, second.describe(), second.tag));
+    fabric.release_held(second, 2);
+    wait_ended(second, END_COMPLETION, 200, what);
+    check_counters(what);
+  endtask
+
+  task automatic test_stale_completion();
+    fabric.delay_low = 4;
+    fabric.delay_high = 12;
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    #(40.0 * PCLK_PERIOD);
+    stale_after_core_resets(KIND_UIO_READ, "UIO completion across two core resets");
+    stale_after_core_resets(KIND_ORDERED, "ordered completion across two core resets");
+  endtask
+
+  // unanswered requests keep every tag expiring; each must still end within the bound
+  task automatic test_expiry_starvation();
+    int period = 200;
+    ctu_request open[$];
+    ctu_request kept[$];
+    bit ordered_next [4] = '{0, 1, 0, 1};
+    int late = 0;
+    int worst = 0;
+    ctu_request worst_request = null;
+    set_timeout(period);
+    for (int step = 0; step < 2 * EXPIRY_BOUND && late == 0; step++) begin
+      for (int p = 0; p < 4; p++) begin
+        while (request_queue[p].size() < 2) begin
+          ctu_request request = send(p, ordered_next[p] ? KIND_ORDERED : KIND_UIO_READ, ANSWER_NEVER);
+          request.carries_data = 0;
+          ordered_next[p] = !ordered_next[p];
+          open.push_back(request);
+        end
+      end
+      @(posedge clk);
+      if (step % 32 == 0) begin
+        kept.delete();
+        foreach (open[i]) begin
+          if (open[i].state == REQUEST_ENDED)
+            continue;
+          kept.push_back(open[i]);
+          if (open[i].state == REQUEST_ISSUED && cycle - open[i].issue_cycle > EXPIRY_BOUND) begin
+            if (late == 0)
+              model.fail($sformatf("%s issued in cycle %0d on tag %h still open %0d cycles later, at TIMEOUT %0d with every request unanswered",
+                                   open[i].describe(), open[i].issue_cycle, open[i].tag, cycle - open[i].issue_cycle, period));
+            late++;
+          end
+        end
+        open = kept;
+      end
+    end
+
+    // the rest end once the traffic stops
+    for (int p = 0; p < 4; p++)
+      request_queue[p].delete();
+    while (presenting_request[0] || presenting_request[1] || presenting_request[2] || presenting_request[3])
+      @(posedge clk);
+    foreach (open[i]) begin
+      if (open[i].state != REQUEST_NEW)
+        wait_ended(open[i], END_ERROR, 2 * EXPIRY_BOUND, "expiry after sustained expiries");
+    end
+    foreach (open[i]) begin
+      if (open[i].issue_cycle >= 0 && open[i].end_cycle - open[i].issue_cycle > worst) begin
+        worst = open[i].end_cycle - open[i].issue_cycle;
+        worst_request = open[i];
+      end
+    end
+    if (worst_request != null)
+      $display("expiry starvation: longest open request %s, %0d cycles", worst_request.describe(), worst);
+    drain(2000, "expiry starvation");
+    #(CONFIG_DELAY + 20.0);
+    apb_expect(ADDRESS_TIMEOUTS, model.count_generated_timeout & 32'hFFFF, "TIMEOUTS after sustained expiries");
+    set_timeout(0);
+    check_counters("expiry starvation");
+  endtask
+
+  // two writes to ECC_INJECT for one bank arm two injections, each read twice
+  task automatic injections_twice(input int bank, input realtime spacing, input string what);
+    ctu_request reads [2];
+    logic [31:0] corrected;
+    aim_ordered(0, bank);
+    aim_ordered(1, bank);
+    apb_write(ADDRESS_ECC_INJECT, (bank << 4) | 1);
+    #(spacing);
+    apb_write(ADDRESS_ECC_INJECT, (bank << 4) | 1);
+    config_settle();
+    for (int p = 0; p < 2; p++) begin
+      reads[p] = send(p, KIND_ORDERED, ANSWER_HOLD);
+      wait_state(reads[p], REQUEST_ISSUED, 200, what);
+      if (reads[p].tag[9:8] != 2'(bank))
+        model.fail($sformatf("%s: %s went to bank %0d, not %0d", what, reads[p].describe(), reads[p].tag[9:8], bank));
+    end
+    for (int p = 0; p < 2; p++) begin
+      fabric.forget_request(reads[p]);
+      fabric.schedule(p, model.make_completion(p, reads[p].tag, reads[p], 1, 8, 0), cycle + 2);
+      fabric.schedule(p, model.make_completion(p, reads[p].tag, reads[p], 1, 4, 0), cycle + 6);
+    end
+    foreach (reads[i])
+      wait_ended(reads[i], END_COMPLETION, 200, what);
+    #(CONFIG_DELAY + 20.0);
+    apb_read(ADDRESS_ECC_CORRECTED, corrected);
+    if (corrected - expected_corrected != 4) begin
+      model.fail($sformatf("%s: ECC_CORRECTED rose by %0d over two allocations in bank %0d, each read twice after two injections; 4 expected",
+                           what, corrected - expected_corrected, bank));
+      expected_corrected = corrected;
+    end else begin
+      expected_corrected += 4;
+    end
+    check_counters(what);
+  endtask
+
+  task automatic test_ecc_inject_twice();
+    fabric.delay_low = 3;
+    fabric.delay_high = 8;
+    fabric.error_percent = 0;
+    fabric.split_percent = 0;
+    injections_twice(2, 0.0, "two ECC_INJECT writes back to back");
+    injections_twice(3, 16.0 * PCLK_PERIOD, "two ECC_INJECT writes 16 pclk periods apart");
+  endtask
+
   // readys and egress valids fall with rst_n, before the next rising edge of clk samples them
   task automatic test_reset_outputs();
     real fractions [3] = '{0.2, 0.5, 0.8};
@@ -3050,6 +3217,8 @@ module ctu_tb;
       "reset_crossing": return 300000.0;
       "workload", "ordering", "linkdown": return 60000.0;
       "fence_end_traffic", "posted_behind_uio", "reset_outputs": return 60000.0;
+      "stale_completion", "ecc_inject_twice": return 60000.0;
+      "expiry_starvation": return 80000.0;
       default: return 60000.0;
     endcase
   endfunction
@@ -3127,6 +3296,9 @@ module ctu_tb;
       "fence_order": test_fence_order();
       "fence_end_traffic": test_fence_end_traffic();
       "posted_behind_uio": test_posted_behind_uio();
+      "stale_completion": test_stale_completion();
+      "expiry_starvation": test_expiry_starvation();
+      "ecc_inject_twice": test_ecc_inject_twice();
       "reset_outputs": test_reset_outputs();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
