@@ -233,6 +233,9 @@ package ctu_reference;
     // generation of each tag once its last holder has ended, and that holder
     int generation[int];
     ctu_request last_holder[int];
+    // after a core reset alone the first allocation of each tag gives its generation, kept or advanced by the reset
+    bit generation_open;
+    bit generation_seen[int];
 
     ctu_request posted_queue[4][$];
     ctu_request ordered_queue[4][$];
@@ -270,6 +273,7 @@ package ctu_reference;
       errors = 0;
       epoch = 0;
       tag_epoch = 0;
+      generation_open = 0;
       request_serial = 0;
       completion_serial = 0;
       timeout_period = 0;
@@ -412,6 +416,8 @@ package ctu_reference;
       tag_owner.delete();
       generation.delete();
       last_holder.delete();
+      generation_seen.delete();
+      generation_open = !with_apb;
       for (int p = 0; p < 4; p++) begin
         posted_queue[p].delete();
         ordered_queue[p].delete();
@@ -482,8 +488,9 @@ package ctu_reference;
                        tag_epoch));
       if (previous != null && previous.state != REQUEST_ENDED)
         previous.successor = request;
-      else
+      else if (!generation_open || generation_seen.exists(base))
         check_generation(request, generation.exists(base) ? generation[base] : 0);
+      generation_seen[base] = 1;
       last_holder[base] = request;
     endfunction
 
