@@ -3070,7 +3070,7 @@ module ctu_tb;
     int worst = 0;
     ctu_request worst_request = null;
     set_timeout(period);
-    for (int step = 0; step < 2 * EXPIRY_BOUND && late == 0; step++) begin
+    for (int step = 0; step < EXPIRY_BOUND + 1000 && late == 0; step++) begin
       for (int p = 0; p < 4; p++) begin
         while (request_queue[p].size() < 2) begin
           ctu_request request = send(p, ordered_next[p] ? KIND_ORDERED : KIND_UIO_READ, ANSWER_NEVER);
@@ -3114,6 +3114,9 @@ module ctu_tb;
     end
     if (worst_request != null)
       $display("expiry starvation: longest open request %s, %0d cycles", worst_request.describe(), worst);
+    if (late == 0 && worst > EXPIRY_BOUND)
+      model.fail($sformatf("%s issued in cycle %0d on tag %h ended %0d cycles later, at TIMEOUT %0d with every request unanswered",
+                           worst_request.describe(), worst_request.issue_cycle, worst_request.tag, worst, period));
     drain(2000, "expiry starvation");
     #(CONFIG_DELAY + 20.0);
     apb_expect(ADDRESS_TIMEOUTS, model.count_generated_timeout & 32'hFFFF, "TIMEOUTS after sustained expiries");
