@@ -233,6 +233,9 @@ package ctu_reference;
     // generation of each tag once its last holder has ended, and that holder
     int generation[int];
     ctu_request last_holder[int];
+    // after a core reset alone the first allocation of each tag gives its generation, kept or advanced by the reset
+    bit generation_open;
+    bit generation_seen[int];
 
     ctu_request posted_queue[4][$];
     ctu_request ordered_queue[4][$];
@@ -270,6 +273,7 @@ package ctu_reference;
       errors = 0;
       epoch = 0;
       tag_epoch = 0;
+      generation_open = 0;
       request_serial = 0;
       completion_serial = 0;
       timeout_period = 0;
@@ -412,6 +416,8 @@ package ctu_reference;
       tag_owner.delete();
       generation.delete();
       last_holder.delete();
+      generation_seen.delete();
+      generation_open = !with_apb;
       for (int p = 0; p < 4; p++) begin
         posted_queue[p].delete();
         ordered_queue[p].delete();
@@ -482,8 +488,9 @@ package ctu_reference;
                        tag_epoch));
       if (previous != null && previous.state != REQUEST_ENDED)
         previous.successor = request;
-      else
+      else if (!generation_open || generation_seen.exists(base))
         check_generation(request, generation.exists(base) ? generation[base] : 0);
+      generation_seen[base] = 1;
       last_holder[base] = request;
     endfunction
 
@@ -587,6 +594,12 @@ package ctu_reference;
         completion.fence_drop = 1;
         completion.expect_drop = 1;
         completion.reason = "ordered completion on a fenced port";
+        return;
+      end
+      // a completion for a request from before a core reset is unexpected, whatever request holds its tag now
+      if (completion.intended != null && completion.intended.epoch != epoch) begin
+        completion.expect_drop = 1;
+        completion.reason = $sformatf("sent for %s from before a core reset", completion.intended.describe());
         return;
       end
       if (header[45] !== tag_epoch) begin
@@ -908,6 +921,8 @@ package ctu_reference;
       int tag = tag_base(completion.header[45:32]);
       ctu_request candidate;
       if (completion.lost || completion.fence_drop || completion.header[45] !== tag_epoch || !tag_owner.exists(tag))
+        return;
+      if (completion.intended != null && completion.intended.epoch != epoch)
         return;
       candidate = tag_owner[tag];
       if (candidate == completion.owner || candidate.tag != completion.header[45:32] || candidate.port != completion.port ||

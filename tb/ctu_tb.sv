@@ -7,6 +7,13 @@ module ctu_tb;
   localparam realtime RESET_LENGTH = 320.0;
   localparam realtime CONFIG_DELAY = 160.0;
 
+  // cycles from the moment a fence's end conditions hold to the first request issued normally
+  localparam int FENCE_END_BOUND = 64;
+  // cycles in which posted writes and an ordered read pass a UIO read that waits for a tag
+  localparam int POSTED_RELEASE_BOUND = 100;
+  // cycles from allocation to the end of an unanswered request at TIMEOUT 200, three periods and queueing
+  localparam int EXPIRY_BOUND = 3000;
+
   localparam logic [11:0] ADDRESS_CTRL = 12'h000;
   localparam logic [11:0] ADDRESS_TIMEOUT = 12'h004;
   localparam logic [11:0] ADDRESS_ECC_INJECT = 12'h008;
@@ -2850,19 +2857,398 @@ module ctu_tb;
     drain(3000, "after the fence walk");
   endtask
 
+  function automatic int issued_live(input int port);
+    int count = 0;
+    foreach (model.live[serial]) begin
+      if (model.live[serial].port == port && model.live[serial].state == REQUEST_ISSUED)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // a fence ends once its conditions hold, although its port presents an ordered read in every cycle
+  task automatic fence_end_under_requests(input bit by_enable, input string what);
+    int port = 1;
+    int fell;
+    int start;
+    int refused_from;
+    int issued_before;
+    string condition = by_enable ? "CTRL.port_enable[1] returned to 1" : "link_up[1] rose";
+    traffic(port, 0, 1, 0, 0);
+    cycles(100);
+    fell = cycle;
+    if (by_enable)
+      set_ctrl(4'b1101);
+    else
+      link_down(port);
+    cycles(30);
+    fabric.enabled[port] = 0;
+    fabric.forget_port(port);
+    start = cycle;
+    while (issued_live(port) > 0 && cycle - start < 2000)
+      @(posedge clk);
+    if (issued_live(port) > 0)
+      model.fail($sformatf("%s: %0d tags of port %0d still outstanding 2000 cycles into its fence", what,
+                           issued_live(port), port));
+    while (cycle - fell < 300)
+      @(posedge clk);
+    fabric.enabled[port] = 1;
+    refused_from = model.count_generated;
+    issued_before = model.issue_count[port];
+
+    // every tag is free, so the fence can end once the link is up or the port enabled
+    if (by_enable) begin
+      model.fence_set(port, PORT_UNSURE);
+      ctrl_value = 4'b1111;
+      apb_write(ADDRESS_CTRL, 32'h0000000F);
+      // the write takes effect in the core within 16 pclk periods
+      #(16.0 * PCLK_PERIOD);
+    end else begin
+      off_edge(0.59);
+      link_up[port] = 1'b1;
+      model.fence_set(port, PORT_UNSURE);
+    end
+    start = cycle;
+    while (model.issue_count[port] == issued_before && cycle - start < FENCE_END_BOUND)
+      @(posedge clk);
+    if (model.issue_count[port] == issued_before) begin
+      model.fail($sformatf("%s: port %0d still fenced %0d cycles after %s with every tag free, while req%0d presents an ordered read in every cycle (%0d generated completions meanwhile)",
+                           what, port, cycle - start, condition, port, model.count_generated - refused_from));
+    end else begin
+      $display("%s: first ordered request issued %0d cycles after the end conditions held", what, cycle - start);
+      issued_before = model.issue_count[port];
+      cycles(200);
+      if (model.issue_count[port] - issued_before < 50)
+        model.fail($sformatf("%s: only %0d ordered requests of port %0d issued in the 200 cycles after its fence ended", what,
+                             model.issue_count[port] - issued_before, port));
+    end
+    traffic_stop();
+    while (request_queue[port].size() > 0 || presenting_request[port])
+      @(posedge clk);
+    wait_unfenced(port, what);
+    drain(2000, what);
+  endtask
+
+  task automatic test_fence_end_traffic();
+    fabric.delay_low = 4;
+    fabric.delay_high = 16;
+    fabric.error_percent = 0;
+    fabric.split_percent = 0;
+    fence_end_under_requests(0, "fence end at link up under sustained requests");
+    fence_end_under_requests(1, "fence end at port enable under sustained requests");
+    check_counters("fence end under sustained requests");
+  endtask
+
+  // posted writes and ordered requests pass a UIO read that waits for a tag
+  task automatic test_posted_behind_uio();
+    ctu_request fill[$];
+    ctu_request uio;
+    ctu_request posted[$];
+    ctu_request ordered;
+    int issued = 0;
+    int start;
+    bit done;
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    for (int i = 0; i < 3 * 360; i++) begin
+      fill.push_back(send(i % 3, KIND_UIO_READ, ANSWER_HOLD));
+      fill[i].carries_data = 0;
+    end
+    wait_allocation_stops(fill, "UIO tags taken by ports 0 to 2");
+    foreach (fill[i]) begin
+      if (fill[i].state == REQUEST_ISSUED)
+        issued++;
+    end
+    if (issued < 1024 - 16)
+      model.fail($sformatf("allocation stopped at %0d UIO tags of ports 0 to 2, so a bank still offers UIO tags", issued));
+
+    // port 3 has no UIO write outstanding
+    uio = send(3, KIND_UIO_READ, ANSWER_HOLD);
+    uio.carries_data = 0;
+    for (int i = 0; i < 6; i++)
+      posted.push_back(send(3, KIND_POSTED));
+    ordered = send(3, KIND_ORDERED);
+    wait_state(ordered, REQUEST_PENDING, 100, "ordered read behind a UIO read that waits for a tag");
+    start = cycle;
+    do begin
+      @(posedge clk);
+      done = ordered.state >= REQUEST_ISSUED;
+      foreach (posted[i])
+        done &= posted[i].state == REQUEST_ENDED;
+    end while (!done && cycle - start < POSTED_RELEASE_BOUND);
+    foreach (posted[i]) begin
+      if (posted[i].state != REQUEST_ENDED)
+        model.fail($sformatf("%s accepted in cycle %0d still queued %0d cycles after the last request of port 3, behind %s that waits for a UIO tag",
+                             posted[i].describe(), posted[i].accept_cycle, cycle - start, uio.describe()));
+    end
+    if (ordered.state < REQUEST_ISSUED)
+      model.fail($sformatf("%s accepted in cycle %0d not issued %0d cycles later, behind %s that waits for a UIO tag",
+                           ordered.describe(), ordered.accept_cycle, cycle - start, uio.describe()));
+    if (uio.state != REQUEST_PENDING)
+      model.fail($sformatf("%s took tag %h while no bank had four free UIO tags", uio.describe(), uio.tag));
+
+    uio.answer = ANSWER_NORMAL;
+    foreach (fill[i]) begin
+      if (fill[i].state != REQUEST_ISSUED)
+        fill[i].answer = ANSWER_NORMAL;
+    end
+    fabric.release_all(1, 30);
+    foreach (fill[i])
+      wait_ended(fill[i], END_COMPLETION, 3000, "UIO reads once the tags are answered");
+    wait_ended(uio, END_COMPLETION, 500, "UIO read that waited for a tag");
+    drain(2000, "posted writes behind a UIO read that waits for a tag");
+    check_counters("posted writes behind a UIO read that waits for a tag");
+  endtask
+
+  // rst_n alone, long enough after the configuration that it counts as a reset of the core alone
+  task automatic core_reset_alone(input string what);
+    realtime released;
+    off_edge(0.43);
+    core_reset_assert();
+    while ($realtime - core_reset_at < RESET_LENGTH)
+      #0.1;
+    fences_from_configuration();
+    rst_n = 1'b1;
+    released = $realtime;
+    wait_readys(released, what);
+    #(40.0 * PCLK_PERIOD);
+  endtask
+
+  // a completion held by the fabric across two core resets meets a new request on the same tag
+  task automatic stale_after_core_resets(input int kind, input string what);
+    ctu_request first;
+    ctu_request second;
+    ctu_completion stale;
+    int start;
+    core_reset_alone(what);
+    first = send(0, kind, ANSWER_HOLD);
+    first.header[105:96] = 10'd1;
+    first.carries_data = 0;
+    wait_state(first, REQUEST_ISSUED, 200, what);
+    fabric.forget_request(first);
+    core_reset_alone(what);
+    core_reset_alone(what);
+    second = send(0, kind, ANSWER_HOLD);
+    second.header[105:96] = 10'd1;
+    second.carries_data = 0;
+    wait_state(second, REQUEST_ISSUED, 200, what);
+    $display("%s: %s took tag %h before two core resets, %s takes %h after them", what, first.describe(), first.tag,
+             second.describe(), second.tag);
+    stale = model.make_completion(0, first.tag, first, 1, 4, 0);
+    fabric.schedule(0, stale, cycle + 2);
+    start = cycle;
+    while (!stale.accepted && cycle - start < 100)
+      @(posedge clk);
+    cycles(30);
+    if (!stale.accepted)
+      model.fail($sformatf("%s: cpl0 never took the completion of %s", what, first.describe()));
+    if (stale.restored)
+      model.fail($sformatf("%s: completion %0d of %s, issued with tag %h before two core resets, left on egr0 for %s on tag %h",
+                           what, stale.serial, first.describe(), first.tag, second.describe(), second.tag));
+    fabric.release_held(second, 2);
+    wait_ended(second, END_COMPLETION, 200, what);
+    check_counters(what);
+  endtask
+
+  task automatic test_stale_completion();
+    fabric.delay_low = 4;
+    fabric.delay_high = 12;
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    #(40.0 * PCLK_PERIOD);
+    stale_after_core_resets(KIND_UIO_READ, "UIO completion across two core resets");
+    stale_after_core_resets(KIND_ORDERED, "ordered completion across two core resets");
+  endtask
+
+  // unanswered requests keep every tag expiring; each must still end within the bound
+  task automatic test_expiry_starvation();
+    int period = 200;
+    ctu_request open[$];
+    ctu_request kept[$];
+    bit ordered_next [4] = '{0, 1, 0, 1};
+    int late = 0;
+    int worst = 0;
+    ctu_request worst_request = null;
+    set_timeout(period);
+    for (int step = 0; step < EXPIRY_BOUND + 1000 && late == 0; step++) begin
+      for (int p = 0; p < 4; p++) begin
+        while (request_queue[p].size() < 2) begin
+          ctu_request request = send(p, ordered_next[p] ? KIND_ORDERED : KIND_UIO_READ, ANSWER_NEVER);
+          request.carries_data = 0;
+          ordered_next[p] = !ordered_next[p];
+          open.push_back(request);
+        end
+      end
+      @(posedge clk);
+      if (step % 32 == 0) begin
+        kept.delete();
+        foreach (open[i]) begin
+          if (open[i].state == REQUEST_ENDED)
+            continue;
+          kept.push_back(open[i]);
+          if (open[i].state == REQUEST_ISSUED && cycle - open[i].issue_cycle > EXPIRY_BOUND) begin
+            if (late == 0)
+              model.fail($sformatf("%s issued in cycle %0d on tag %h still open %0d cycles later, at TIMEOUT %0d with every request unanswered",
+                                   open[i].describe(), open[i].issue_cycle, open[i].tag, cycle - open[i].issue_cycle, period));
+            late++;
+          end
+        end
+        open = kept;
+      end
+    end
+
+    // the rest end once the traffic stops
+    for (int p = 0; p < 4; p++)
+      request_queue[p].delete();
+    while (presenting_request[0] || presenting_request[1] || presenting_request[2] || presenting_request[3])
+      @(posedge clk);
+    foreach (open[i]) begin
+      if (open[i].state != REQUEST_NEW)
+        wait_ended(open[i], END_ERROR, 2 * EXPIRY_BOUND, "expiry after sustained expiries");
+    end
+    foreach (open[i]) begin
+      if (open[i].issue_cycle >= 0 && open[i].end_cycle - open[i].issue_cycle > worst) begin
+        worst = open[i].end_cycle - open[i].issue_cycle;
+        worst_request = open[i];
+      end
+    end
+    if (worst_request != null)
+      $display("expiry starvation: longest open request %s, %0d cycles", worst_request.describe(), worst);
+    if (late == 0 && worst > EXPIRY_BOUND)
+      model.fail($sformatf("%s issued in cycle %0d on tag %h ended %0d cycles later, at TIMEOUT %0d with every request unanswered",
+                           worst_request.describe(), worst_request.issue_cycle, worst_request.tag, worst, period));
+    drain(2000, "expiry starvation");
+    #(CONFIG_DELAY + 20.0);
+    apb_expect(ADDRESS_TIMEOUTS, model.count_generated_timeout & 32'hFFFF, "TIMEOUTS after sustained expiries");
+    set_timeout(0);
+    check_counters("expiry starvation");
+  endtask
+
+  // two writes to ECC_INJECT for one bank arm two injections, each read twice
+  task automatic injections_twice(input int bank, input realtime spacing, input string what);
+    ctu_request reads [2];
+    logic [31:0] corrected;
+    aim_ordered(0, bank);
+    aim_ordered(1, bank);
+    apb_write(ADDRESS_ECC_INJECT, (bank << 4) | 1);
+    #(spacing);
+    apb_write(ADDRESS_ECC_INJECT, (bank << 4) | 1);
+    config_settle();
+    for (int p = 0; p < 2; p++) begin
+      reads[p] = send(p, KIND_ORDERED, ANSWER_HOLD);
+      wait_state(reads[p], REQUEST_ISSUED, 200, what);
+      if (reads[p].tag[9:8] != 2'(bank))
+        model.fail($sformatf("%s: %s went to bank %0d, not %0d", what, reads[p].describe(), reads[p].tag[9:8], bank));
+    end
+    for (int p = 0; p < 2; p++) begin
+      fabric.forget_request(reads[p]);
+      fabric.schedule(p, model.make_completion(p, reads[p].tag, reads[p], 1, 8, 0), cycle + 2);
+      fabric.schedule(p, model.make_completion(p, reads[p].tag, reads[p], 1, 4, 0), cycle + 6);
+    end
+    foreach (reads[i])
+      wait_ended(reads[i], END_COMPLETION, 200, what);
+    #(CONFIG_DELAY + 20.0);
+    apb_read(ADDRESS_ECC_CORRECTED, corrected);
+    if (corrected - expected_corrected != 4) begin
+      model.fail($sformatf("%s: ECC_CORRECTED rose by %0d over two allocations in bank %0d, each read twice after two injections; 4 expected",
+                           what, corrected - expected_corrected, bank));
+      expected_corrected = corrected;
+    end else begin
+      expected_corrected += 4;
+    end
+    check_counters(what);
+  endtask
+
+  task automatic test_ecc_inject_twice();
+    fabric.delay_low = 3;
+    fabric.delay_high = 8;
+    fabric.error_percent = 0;
+    fabric.split_percent = 0;
+    injections_twice(2, 0.0, "two ECC_INJECT writes back to back");
+    injections_twice(3, 16.0 * PCLK_PERIOD, "two ECC_INJECT writes 16 pclk periods apart");
+  endtask
+
+  // readys and egress valids fall with rst_n, before the next rising edge of clk samples them
+  task automatic test_reset_outputs();
+    real fractions [3] = '{0.2, 0.5, 0.8};
+    realtime released;
+    fabric.delay_low = 4;
+    fabric.delay_high = 16;
+    foreach (fractions[i]) begin
+      int edges;
+      int start;
+      bit reported = 0;
+      for (int p = 0; p < 4; p++)
+        traffic(p, 30, 25, 25, 20);
+      cycles(300);
+      start = cycle;
+      do
+        @(posedge clk);
+      while (!(req_ready === 4'hF && cpl_ready === 4'hF && egr_valid !== 4'd0) && cycle - start < 200);
+      #(clk_period * fractions[i]);
+      traffic_stop();
+      core_reset_assert();
+      edges = cycle;
+      while (cycle - edges < 3) begin
+        #(clk_period / 16.0);
+        if (!reported && (req_ready !== 4'd0 || cpl_ready !== 4'd0 || egr_valid !== 4'd0)) begin
+          reported = 1;
+          model.fail($sformatf("rst_n asserted at %0.2f of a clk cycle: %0.3f ns later, %s rising edge of clk, req ready %b, cpl ready %b, egr valid %b",
+                               fractions[i], $realtime - core_reset_at,
+                               cycle == edges ? "before the first" : $sformatf("after rising edge %0d", cycle - edges),
+                               req_ready, cpl_ready, egr_valid));
+        end
+      end
+      while ($realtime - core_reset_at < RESET_LENGTH)
+        #0.1;
+      fences_from_configuration();
+      rst_n = 1'b1;
+      released = $realtime;
+      wait_readys(released, $sformatf("core reset at %0.2f of a clk cycle", fractions[i]));
+    end
+    for (int p = 0; p < 4; p++)
+      traffic(p, 30, 25, 25, 20);
+    cycles(300);
+    drain(3000, "after core resets in mid-cycle");
+    check_counters("core resets in mid-cycle");
+  endtask
+
   // watchdog
 
+  function automatic realtime test_limit(input string name);
+    case (name)
+      "reset_crossing": return 300000.0;
+      "workload", "ordering", "linkdown": return 60000.0;
+      "fence_end_traffic", "posted_behind_uio", "reset_outputs": return 60000.0;
+      "stale_completion", "ecc_inject_twice": return 60000.0;
+      "expiry_starvation": return 80000.0;
+      default: return 60000.0;
+    endcase
+  endfunction
+
+  // the tests after the first, from +then=A,B
+  function automatic void split_names(input string list, ref string names[$]);
+    int from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from)
+          names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
-    realtime limit = 400000.0;
+    realtime limit;
+    string names[$];
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    case (test)
-      "reset_crossing": limit = 300000.0;
-      "workload", "ordering", "linkdown": limit = 60000.0;
-      default: limit = 60000.0;
-    endcase
-    if ($test$plusargs("then="))
-      limit += 60000.0;
+    limit = test_limit(test);
+    if ($value$plusargs("then=%s", then_test)) begin
+      split_names(then_test, names);
+      foreach (names[i])
+        limit += test_limit(names[i]);
+    end
     #(limit);
     $display("BENCH FAIL: watchdog: test %s still running at %0.1f ns", test, $realtime);
     model.summary();
@@ -2911,6 +3297,12 @@ module ctu_tb;
       "split_uio": test_split_uio();
       "uio_write_fence": test_uio_write_fence();
       "fence_order": test_fence_order();
+      "fence_end_traffic": test_fence_end_traffic();
+      "posted_behind_uio": test_posted_behind_uio();
+      "stale_completion": test_stale_completion();
+      "expiry_starvation": test_expiry_starvation();
+      "ecc_inject_twice": test_ecc_inject_twice();
+      "reset_outputs": test_reset_outputs();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2933,8 +3325,14 @@ module ctu_tb;
 
     run_test(test);
     if ($value$plusargs("then=%s", then_test)) begin
-      fresh_start({test, " then ", then_test});
-      run_test(then_test);
+      string names[$];
+      string previous = test;
+      split_names(then_test, names);
+      foreach (names[i]) begin
+        fresh_start({previous, " then ", names[i]});
+        run_test(names[i]);
+        previous = names[i];
+      end
     end
 
     drain(3000, "end of test");
