@@ -129,7 +129,9 @@ over the slew limit on its extraction; its sign-off had not ended when this was 
 These checks cover what `signoff` does not measure. `make signoff` builds every level, runs `signoff run`
 on each into `build/signoff/LEVEL`, and then runs all of them, each of which can also run alone. The
 limits stand in `scripts/targets.txt`. A check that cannot run (a missing file, tool or section, a line
-that it cannot read) fails. The two simulations need Icarus Verilog (`iverilog`) besides Yosys.
+that it cannot read) fails. A check that fails, or has not passed on the current layout, has a row in
+`signoff/pending` under its target's name, with its figure and the run that gave it. The two
+simulations need Icarus Verilog (`iverilog`) besides Yosys.
 
 | check | target | command |
 |---|---|---|
