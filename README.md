@@ -173,8 +173,8 @@ repeated here, and where it cannot serve the design the item stays open in `sign
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` after installing what it needs (41 minutes from a clean clone at commit 821382e, beside a flow run) |
-| `make ci` | bench on both levels, the bank through placement with its checks, `signoff run --early` on both levels, the floorplan check |
+| `bash .ci/run` | the test command: `make ci` after installing what it needs, about 47 minutes from a clean clone against an aim of 20 (41 at commit 821382e beside a flow run, and about 6 more for coverage on both levels) |
+| `make ci` | bench, mutants and coverage on both levels, the bank through placement with its checks, `signoff run --early` on both levels, the floorplan check |
 | `make model` | both Murphi models (outside CI) |
 | `make signoff` | every level through the flow, `signoff run` on each level, then the own checks (outside CI) |
 | `make flow-ctu_bank-place`, `make flow-ctu_top-place` | one level through one stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `repair` at the top only, `finish`); each stage is redone when the content of its inputs changes |
