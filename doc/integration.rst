@@ -48,9 +48,9 @@ released inside the unit through a two-flop synchronizer in its own domain.
      - What a reset of this domain alone does
    * - ``rst_n``
      - 32 ``pclk`` periods (320 ns, 340 ``clk`` cycles)
-     - Clears every tag, queue, FIFO, fence and counter of the core. The APB registers keep their
-       values and are sent to the core again after the release. Completions of requests outstanding at
-       the reset are unexpected afterwards and are dropped and counted.
+     - Frees every tag and clears every queue, FIFO, fence and counter of the core. The APB registers
+       keep their values and are sent to the core again after the release. Completions of requests
+       outstanding at the reset are unexpected afterwards and are dropped and counted.
    * - ``presetn``
      - 32 ``pclk`` periods (320 ns)
      - Returns the APB registers to their reset values. The core keeps its tags and traffic, holds
@@ -67,7 +67,8 @@ Port timing
 
 Budgets are given at the SS corner (0.63 V, 100 C) with 5% OCV, with 28 ps setup and 8 ps hold
 uncertainty, and count from the mean clock arrival at the unit's port registers. Every output is driven
-by a register, and every stream input goes straight to a register.
+by a register, and every stream input goes straight to a register. The readys and egress valids pass one
+AND gate with the core's reset after their registers, so that they fall at the assertion of ``rst_n``.
 
 .. list-table:: Port budgets (functional mode)
    :header-rows: 1

@@ -24,8 +24,9 @@ has a synchronous reset.
      - Effect of this reset alone
    * - ``rst_n``
      - 32 ``pclk`` periods (320 ns, 340 ``clk`` cycles)
-     - Clears every tag, queue, FIFO, fence and counter of the core. The APB registers keep their
-       values and are sent to the core again after the release.
+     - Frees every tag, advancing the generation of each outstanding one, and clears every queue, FIFO,
+       fence and counter of the core. The APB registers keep their values and are sent to the core
+       again after the release.
    * - ``presetn``
      - 32 ``pclk`` periods (320 ns)
      - Returns the APB registers to their reset values. The core keeps its tags and traffic, lowers
@@ -39,20 +40,21 @@ transfer between the clocks that one reset cuts short always returns to idle on 
 After either reset ends, the APB side sends its whole configuration to the core. The core holds
 ``reqP_ready`` and ``cplP_ready`` low until that transfer has arrived, so traffic never runs on a
 configuration that APB does not read back. The readys rise at most 16 ``pclk`` periods after the later
-release. While ``rst_n`` is asserted every ``egrP_valid`` is low, and while ``presetn`` is asserted
-``apb_pready`` is low.
+release. From the assertion of ``rst_n`` until its release every ``reqP_ready``, ``cplP_ready`` and
+``egrP_valid`` is low, and while ``presetn`` is asserted ``apb_pready`` is low.
 
 The core holds an epoch bit, which is bit 13 of every fabric tag that it issues. After ``rst_n`` the core
 takes its epoch from the first configuration transfer that arrives and holds it until the next ``rst_n``,
 through any number of ``presetn``. The APB side records the inverse of the core's epoch, which it learns
 from the status snapshots and from the acknowledge of that first transfer, and sends it with every
-transfer. A reset of the core alone therefore inverts the epoch, and completions of requests that were
-outstanding when ``rst_n`` was asserted are unexpected after the release. ``presetn`` clears the record,
-so after a reset of both domains the core takes epoch 0. A ``rst_n`` asserted less than 16 ``pclk``
-periods after the core has been configured following a ``presetn`` counts as a reset of both domains,
-because the record may not yet be learned. A ``presetn`` asserted after a ``rst_n`` and before the core's
-first configuration that follows it also counts as a reset of both domains. The fabric must return no
-completion from before a reset of both domains.
+transfer, so a reset of the core alone inverts the epoch once the record is learned. A ``rst_n`` also
+advances the generation of every tag that it finds outstanding (Fabric tags), so completions of requests
+that were outstanding when it was asserted are unexpected after the release, whatever the epoch.
+``presetn`` clears the record, so after a reset of both domains the core takes epoch 0, and a ``rst_n``
+during which the APB side is in reset sets every generation to 0. A ``rst_n`` during which ``presetn`` is
+asserted, or that is asserted less than 3 ``pclk`` periods after the release of ``presetn``, therefore
+counts as a reset of both domains. The fabric must return no completion from before a reset of both
+domains.
 
 Top-level ports
 ---------------
@@ -75,7 +77,7 @@ transfer.
    * - ``reqP_ready``
      - out
      - 1
-     - driven by a register
+     - driven by a register through an AND gate with the core's reset
    * - ``cplP_valid``, ``cplP_hdr``
      - in
      - 1, 144
@@ -83,11 +85,12 @@ transfer.
    * - ``cplP_ready``
      - out
      - 1
-     - driven by a register
+     - driven by a register through an AND gate with the core's reset
    * - ``egrP_valid``, ``egrP_hdr``
      - out
      - 1, 144
-     - re-tagged requests and restored or generated completions, driven by registers
+     - re-tagged requests and restored or generated completions, driven by registers, the valid
+       through an AND gate with the core's reset
    * - ``egrP_ready``
      - in
      - 1
@@ -214,9 +217,10 @@ Fabric tags
 A fabric tag is 14 bits: ``{epoch, generation[1:0], class, bank[1:0], index[7:0]}`` in bits 13, 12:11,
 10, 9:8 and 7:0, with class 0 for ordered non-posted and 1 for UIO. Each bank holds 256 tags of each class.
 
-Every tag of both classes has a 2-bit generation, cleared by ``rst_n``. It advances by one each time the
-unit itself ends the tag: by a generated error completion that frees it (containment walk, timeout or
-sweep), or by an uncorrectable ECC error that frees it. A last completion from the fabric leaves it
+Every tag of both classes has a 2-bit generation, which a reset of both domains sets to 0. It advances by
+one each time the unit itself ends the tag: by a generated error completion that frees it (containment
+walk, timeout or sweep), by an uncorrectable ECC error that frees it, or by a ``rst_n`` that finds it
+outstanding. A last completion from the fabric leaves it
 unchanged. An allocation puts the tag's current generation into the fabric tag, so a completion that the
 fabric returns after the unit has answered its request is unexpected, even when the tag has been
 allocated again.
@@ -338,8 +342,11 @@ when that completion is issued, exactly as if a tag had been freed, so every UIO
 ``reqP`` completes its number exactly once.
 
 A posted write accepted before the fence either leaves or is dropped. The fence ends when every tag of
-the port is free, its generated completions have all left, ``link_up[P]`` is high and
-``CTRL.port_enable[P]`` is 1. A fence that an uncorrectable error started also waits until ``link_up[P]``
+the port is free, ``link_up[P]`` is high, ``CTRL.port_enable[P]`` is 1 and its generated completions
+have all left, and while those still in flight leave, ``reqP_ready`` and ``cplP_ready`` are low. With the
+egress ready, no contention and no timeout error completion of the port waiting, a request is accepted
+again at most 18 cycles after the other conditions hold in the core, which for ``link_up[P]`` is at the
+third or fourth rising ``clk`` edge after it rises. A fence that an uncorrectable error started also waits until ``link_up[P]``
 has been low and then high again after the error, because the device on a link that stays up would
 receive later posted writes after the dropped ones. If ``link_up[P]`` is already low at the error, its
 next rise ends the wait. ``STATUS`` bits 11:8 show the ports that wait for this link reset, so that
@@ -365,8 +372,9 @@ older tags of the same port.
 
 A generated error completion frees its tag at once and advances its generation, so a completion that the
 fabric returns later for the same request is dropped and counted, and the tag's next owner is left alone.
-The fabric must return no completion after the unit has answered its tag four times since the request,
-because the generation then repeats, nor after a reset of both domains. The protocol model finds the late
+The fabric must return no completion after the unit has ended its tag four times since the request,
+counting each ``rst_n`` that found the tag outstanding, because the generation then repeats, nor after a
+reset of both domains. The protocol model finds the late
 completion meeting the next owner when the generation is left out.
 
 ECC
@@ -409,7 +417,9 @@ generation. On the last completion the tag is freed by that completion and keeps
 unexpected completion uses no state word and counts no ECC error.
 
 A write to ``ECC_INJECT`` arms one injection in one bank. The next allocation in that bank after the core
-has received it stores its word with bit 0 inverted (kind 1) or bits 0 and 1 inverted (kind 2).
+has received it, that no earlier armed injection takes, stores its word with bit 0 inverted (kind 1) or
+bits 0 and 1 inverted (kind 2). A bank holds up to four armed injections, and a write that finds four
+armed in its bank arms nothing.
 
 APB registers
 -------------
@@ -474,7 +484,7 @@ Bits outside the listed fields read 0 and ignore writes. Counters are 16 bits, s
 by ``rst_n``. The read-only registers show a snapshot that the core sends continuously, no older than 16
 ``pclk`` periods. They read zero while the core is in reset, and keep their live values through a reset of
 the APB side alone. Each write to ``ECC_INJECT`` with a kind other than 0 arms exactly one injection,
-unless ``rst_n`` cuts it short. A write to ``CTRL``, ``TIMEOUT`` or ``ECC_INJECT`` takes effect in the core
+unless ``rst_n`` cuts it short or four are already armed in its bank. A write to ``CTRL``, ``TIMEOUT`` or ``ECC_INJECT`` takes effect in the core
 within 16 ``pclk`` periods.
 
 Bank pins
@@ -583,7 +593,8 @@ every input goes to a register.
    * - ``cfg_epoch``
      - in
      - 1
-     - epoch of the fabric tags, quasi-static
+     - epoch of the fabric tags, quasi-static; while ``rst_n`` is asserted, high for a reset of both
+       domains
    * - ``evt_unexpected``, ``evt_corrected``, ``evt_uncorrectable``, ``evt_timeout``
      - out
      - 1 each

@@ -87,8 +87,8 @@ completions from the fabric (``cpl``) and one stream toward egress (``egr``). Ev
 ``egr`` takes one slot of its port, and every slot passes through exactly one bank. The crossbar
 therefore matches four ports to four banks in each cycle, and the unit can carry four headers a cycle.
 
-Stage 1 sorts the requests of each port into three queues, so only a full queue of the head's class
-stops the ``req`` stream. Posted writes go into the posted-write queue and later leave as ``PASS``
+Stage 1 sorts the requests of each port into three queues, so only a full queue of the head's class,
+or a fence that is closing, stops the ``req`` stream. Posted writes go into the posted-write queue and later leave as ``PASS``
 items. Ordered non-posted requests go into a two-entry ordered FIFO. Each entry records the posted-queue
 write pointer at arrival and bids only after every earlier posted write of its port has a slot, because
 a non-posted request must not pass a posted write. UIO requests go into a two-entry UIO FIFO and pass
@@ -215,8 +215,9 @@ words that its read still expects. A tag is freed by the last completion of its 
 from the byte count, or for a UIO read from the double words still expected, because the completions of
 a UIO read may arrive in any order. It is also freed by an ``ERROR``, ``TIMEOUT`` or ``SWEEP`` that acts
 on it, which advances its generation, so a completion that the fabric returns after the unit has
-answered the request no longer matches the tag. The epoch, bit 13, changes at each reset of the core
-alone and does the same for requests issued before the reset.
+answered the request no longer matches the tag. A ``rst_n`` advances the generation of every
+outstanding tag in the same way, and the epoch, bit 13, changes at each reset of the core alone once
+the APB side has learned it.
 
 Posted-write queue and retire scoreboard
 ----------------------------------------
@@ -250,11 +251,14 @@ so every ordered request of the fence ends with an error in ring order, and orde
 without a tag wait until the walk has issued its last error. Its outstanding UIO requests get error
 completions from ``SWEEP`` items to each bank, alternating with the ordered walk so that they never wait
 for it. The fence ends when the drain has finished, every generated completion has left and
-``link_up[p]`` is high. A fenced port allocates no tags, so a containment ``ERROR`` can only meet a tag
-of its own port, and stage 3 acts on it only if the tag is valid and its stored port matches.
+``link_up[p]`` is high. Once the rest holds, both input streams of the port stop until the generated
+completions in flight have left, because a header taken while fenced takes an egress credit, and a
+header in every cycle would keep the credits from ever all returning. A fenced port allocates no tags,
+so a containment ``ERROR`` can only meet a tag of its own port, and stage 3 acts on it only if the tag is
+valid and its stored port matches.
 
-Each bank reports its expired tags with their port, one at a time, and the top queues them by port and
-issues ``TIMEOUT`` items. A ``TIMEOUT`` acts only while the tag's age is still saturated. Allocation
+Each bank reports its expired tags with their port, one at a time in round robin from the tag after the
+last one reported, and the top queues them by port and issues ``TIMEOUT`` items. A ``TIMEOUT`` acts only while the tag's age is still saturated. Allocation
 clears the age, so a tag that was freed and allocated again while the item waited is left alone.
 
 An uncorrectable ECC error means that the tag's state is lost. The result is dropped and counted, and
@@ -280,8 +284,8 @@ sequence is also a bench test.
    * - A generated error completion frees its tag while the fabric can still return the real
        completion, which then completes the tag's next owner on the same port.
      - Each tag has a 2-bit generation that advances whenever the unit itself ends the tag, and the
-       fabric tag carries it, so the late completion is unexpected. A reset of the core alone inverts
-       the epoch bit for the same reason.
+       fabric tag carries it, so the late completion is unexpected. A reset of the core alone advances
+       the generation of every outstanding tag and inverts the epoch bit for the same reason.
      - ``timeout``, ``late_completion`` (after a sweep, a timeout and a core reset)
    * - A UIO write still in the stage-1 FIFO at a link-down is counted as issued but never reports
        done, so every later posted write of the port waits.

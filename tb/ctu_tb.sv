@@ -7,8 +7,9 @@ module ctu_tb;
   localparam realtime RESET_LENGTH = 320.0;
   localparam realtime CONFIG_DELAY = 160.0;
 
-  // cycles from the moment a fence's end conditions hold to the first request issued normally
-  localparam int FENCE_END_BOUND = 64;
+  // cycles from the rise of link_up, or 16 pclk periods after the CTRL write, to the first request issued
+  // normally: four for the synchronizer, 18 to the fence end and the ready, 8 through to egress
+  localparam int FENCE_END_BOUND = 30;
   // cycles in which posted writes and an ordered read pass a UIO read that waits for a tag
   localparam int POSTED_RELEASE_BOUND = 100;
   // cycles from allocation to the end of an unanswered request at TIMEOUT 200, three periods and queueing
@@ -2160,7 +2161,9 @@ module ctu_tb;
     rst_n = 1'b1;
     released = $realtime;
     wait_readys(released, "late completion after a core reset");
-    late_meets_next_owner(2, first, {~first.tag[13], 2'b00, first.tag[10:0]}, "late completion after a core reset");
+    // a reset of the core alone inverts the epoch and advances the generation of a tag that it finds outstanding
+    late_meets_next_owner(2, first, {~first.tag[13], first.tag[12:11] + 2'd1, first.tag[10:0]},
+                          "late completion after a core reset");
     drain(1000, "late completion after a core reset");
   endtask
 
