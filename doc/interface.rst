@@ -326,7 +326,8 @@ uncorrectable ECC error on one of its tags. While it is fenced:
 
 1. its queued posted writes are dropped;
 2. requests on ``reqP`` are still accepted; posted writes are dropped and every non-posted request gets a
-   generated error completion instead of a tag;
+   generated error completion instead of a tag, as does a non-posted request accepted before the fence
+   that is still waiting in stage 1 (one still waiting when the fence ends leaves normally);
 3. its outstanding ordered requests get generated error completions in ring order;
 4. its outstanding UIO requests get generated error completions in any order, and never wait for the
    ordered ones;
