@@ -99,14 +99,27 @@ module ctu_allocator (
   logic [3:0][3:0] pass1_request;
   logic [3:0]      bank_busy;
   logic [3:0]      fixed_won;
+  logic [3:0]      fixed_held;
+  logic [3:0][3:0] held_request;
+  logic [3:0][3:0] pointer_stop;
+  logic [3:0]      pointer_held;
 
+  for (genvar p = 0; p < 4; p++) begin : g_held
+    assign fixed_held[p] = fixed_valid[p] != 4'd0 && has_credit[p] && withhold[p] && flex_offer[p];
+  end
+
+  // the pointer stops at a port that withholds its item instead of passing it, because a port that offers only in every
+  // other cycle could otherwise meet the pointer only in the cycles in which it withholds
   for (genvar b = 0; b < 4; b++) begin : g_pass1
     for (genvar p = 0; p < 4; p++) begin : g_request
       assign pass1_request[b][p] = fixed_offer[p] && fixed_target[p][b];
+      assign held_request[b][p] = fixed_held[p] && fixed_target[p][b];
     end
 
     assign bank_fixed_grant[b] = first_from(pass1_request[b], bank_pointer[b]);
     assign bank_busy[b] = pass1_request[b] != 4'd0;
+    assign pointer_stop[b] = first_from(pass1_request[b] | held_request[b], bank_pointer[b]);
+    assign pointer_held[b] = (pointer_stop[b] & held_request[b]) != 4'd0;
   end
 
   always_comb begin
@@ -182,8 +195,8 @@ module ctu_allocator (
         end
       end
       for (int b = 0; b < 4; b++) begin
-        if (bank_busy[b]) begin
-          bank_pointer[b] <= encode(bank_fixed_grant[b]) + 2'd1;
+        if (pointer_stop[b] != 4'd0) begin
+          bank_pointer[b] <= encode(pointer_stop[b]) + 2'(!pointer_held[b]);
         end
       end
     end

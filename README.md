@@ -56,7 +56,7 @@ over the slew limit on its extraction; its sign-off had not ended when this was 
 | top insertion and skew | 595 ps and 100 ps across both levels | extracted: at most 481.5 ps with a skew of 102.9 ps at SS (113.9 in run 21), 309.7 ps and 76.8 ps at FF (`make check-clock-tree`); those figures count the SDC's clock driver (26.3 ps) into every bank register, and were not measured again with the corrected check | runs 21, 22, 24 |
 | top sign-off | `SIGNOFF PASS` | run 22: `SIGNOFF FAIL`, setup -11.5 ps at 24 endpoints, hold -11.0 ps at 49 (FF), 27 pins over the slew limit and port clock skew 49.0 against 47.2 ps from the ECO stage's new edits; IR drop, gate-level simulation, LVS, DRC and equivalence pass. Run 21: `SIGNOFF OPEN`, setup -28.5 ps at 443 endpoints, no failed check | runs 20 to 22 |
 | lookup latency, every bank | at most 7 cycles | 7 at banks 0 to 3 | bench `test=workload` |
-| throughput, four egress streams | 4.0 headers a cycle | 3.66 (miss) | bench `test=workload` |
+| throughput, four egress streams | 4.0 headers a cycle | 3.63 (miss) | bench `test=workload` |
 | posted writes, n = 2 pattern of the review | 0.47 a cycle | 0.50 | bench `test=ordering` |
 | bench, twelve runs | pass | pass on both levels, about 30 s together | `signoff run --only lock,design,bench` |
 | coverage, lines and branches | 90% | top 99.4% and 99.4% at commit 81502d8, bank 100% and 100% | `signoff run --only coverage` |
@@ -105,7 +105,7 @@ over the slew limit on its extraction; its sign-off had not ended when this was 
   the window; moving single registers cannot bring them in.
 - `ctu_top` is 66,690 cells without buffers and ties against a planned 32,000 and the 1.5 times limit of
   the `size` check; the ungated heads added 3,766.
-- The workload carries 3.66 headers a cycle against 4.0. Three quarters of the loss is pass 1's losers,
+- The workload carries 3.63 headers a cycle against 4.0. Three quarters of the loss is pass 1's losers,
   which the RTL keeps out of pass 2 for timing; the plan's rule gave 3.89 in an unsynthesized copy, and the
   rest needs deeper UIO or posted staging (specification, Throughput).
 - The bank's utilization after routing is 55.2% against 53% within 2 points.
