@@ -54,17 +54,17 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=ordering +seed=2",
+      "+test=ordering +then=posted_behind_uio +seed=2",
       "+test=linkdown +then=fence_order +seed=3",
-      "+test=timeout +then=late_completion +seed=4",
+      "+test=timeout +then=late_completion,expiry_starvation +seed=4",
       "+test=ecc +then=ecc_fence +seed=5",
-      "+test=unexpected +then=split_uio +seed=6",
+      "+test=unexpected +then=split_uio,timeout_fairness +seed=6",
       "+test=window +then=uio_write_fence +seed=7",
       "+test=backpressure +then=uio_exhausted +seed=8",
-      "+test=reset_core +seed=9",
-      "+test=reset_apb +seed=10",
-      "+test=reset_both +seed=11",
-      "+test=reset_crossing +seed=12"
+      "+test=reset_core +then=stale_completion +seed=9",
+      "+test=reset_apb +then=reset_outputs +seed=10",
+      "+test=reset_both +then=ecc_inject_twice +seed=11",
+      "+test=reset_crossing +then=fence_end_traffic +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -98,9 +98,13 @@ posted write accepted after it always waits for it.
 Allocation runs in stage 2 in two passes. In each cycle a port offers one fixed-target item (completion
 head, ordered head, ``ERROR``, ``TIMEOUT`` or ``SWEEP``) and one flexible item (UIO head, posted release
 or a generated error completion), each chosen among its sources by round robin. Pass 1 grants fixed-target
-items by round robin at each bank. Pass 2 gives each port that made no pass-1 request a free bank for
-its flexible item. A UIO request needs a bank that reports at least four free UIO tags, because up to three
-allocations can be in flight toward its free list. A port whose flexible item lost in the previous cycle,
+items by round robin at each bank, and a bank's pointer stops at a port that withholds its item for that
+bank rather than passing it, because a port that offers only in every other cycle could otherwise meet
+the pointer only in the cycles in which it withholds. Pass 2 gives each port that made no pass-1 request
+a free bank for its flexible item. A UIO request needs a bank that reports at least four free UIO tags,
+because up to three allocations can be in flight toward its free list, and a UIO head sits out its port's
+flexible choice while no bank offered UIO tags in the previous cycle, so that it holds back no posted
+release or ordered request behind it. A port whose flexible item lost in the previous cycle,
 or whose fixed-target item won, withholds its fixed-target item from pass 1, so neither kind starves the
 other. A source's head advances only when its slot is granted.
 

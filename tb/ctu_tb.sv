@@ -12,8 +12,12 @@ module ctu_tb;
   localparam int FENCE_END_BOUND = 30;
   // cycles in which posted writes and an ordered read pass a UIO read that waits for a tag
   localparam int POSTED_RELEASE_BOUND = 100;
-  // cycles from allocation to the end of an unanswered request at TIMEOUT 200, three periods and queueing
+  // cycles from allocation to the end of an unanswered request at TIMEOUT 200, three periods and queueing.
+  // The specification allows 85,900 here, but this workload reports about one tag in four cycles, and the
+  // bound holds it to that rate.
   localparam int EXPIRY_BOUND = 3000;
+  // queueing of a lone expired tag: its report within 166 cycles and its error completion 250 after that
+  localparam int LONE_EXPIRY_QUEUEING = 416;
 
   localparam logic [11:0] ADDRESS_CTRL = 12'h000;
   localparam logic [11:0] ADDRESS_TIMEOUT = 12'h004;
@@ -3064,6 +3068,43 @@ module ctu_tb;
   endtask
 
   // unanswered requests keep every tag expiring; each must still end within the bound
+  // a port that offers its fixed-target item only in every other cycle, against two ports that send
+  // completions for the same bank in every cycle, still gets its timeout error completion out
+  task automatic test_timeout_fairness();
+    ctu_request victim;
+    int period = 20;
+    int injected = 0;
+    fabric.delay_low = 3;
+    fabric.delay_high = 8;
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    aim_ordered(1, 2);
+    set_timeout(period);
+    victim = send(1, KIND_ORDERED, ANSWER_NEVER);
+    wait_state(victim, REQUEST_ISSUED, 200, "timeout fairness");
+    while (victim.state != REQUEST_ENDED && cycle - victim.issue_cycle <= 3 * period + LONE_EXPIRY_QUEUEING) begin
+      for (int p = 0; p < 3; p += 2)
+        while (fabric.ready[p].size() < 4) begin
+          void'(inject(p, 14'h0600 | 14'(200 + injected % 50)));
+          injected++;
+        end
+      while (request_queue[1].size() < 2)
+        void'(send(1, KIND_UIO_READ));
+      @(posedge clk);
+    end
+    if (victim.state != REQUEST_ENDED)
+      model.fail($sformatf("timeout fairness: %s issued in cycle %0d still open %0d cycles later at TIMEOUT %0d, while ports 0 and 2 sent completions for bank 2 in every cycle",
+                           victim.describe(), victim.issue_cycle, cycle - victim.issue_cycle, period));
+    else
+      $display("timeout fairness: %s ended %0d cycles after issue", victim.describe(), victim.end_cycle - victim.issue_cycle);
+    for (int p = 0; p < 3; p += 2)
+      fabric.ready[p].delete();
+    request_queue[1].delete();
+    wait_ended(victim, END_ERROR, 2000, "timeout fairness after the load");
+    drain(3000, "timeout fairness");
+    set_timeout(0);
+  endtask
+
   task automatic test_expiry_starvation();
     int period = 200;
     ctu_request open[$];
@@ -3304,6 +3345,7 @@ module ctu_tb;
       "posted_behind_uio": test_posted_behind_uio();
       "stale_completion": test_stale_completion();
       "expiry_starvation": test_expiry_starvation();
+      "timeout_fairness": test_timeout_fairness();
       "ecc_inject_twice": test_ecc_inject_twice();
       "reset_outputs": test_reset_outputs();
       default: model.fail($sformatf("unknown test %s", name));
