@@ -810,3 +810,26 @@ report, a review or a failing test, named in its commit.
        snapshot read an entry's flops in the cycle they were written, so for one cycle the UIO-write
        window saw the previous lap's or the power-on value and could drop ``reqP_ready``. No output
        was wrong, but the traffic depended on the power-on state.
+   * - A fenced port holds both input streams while its generated completions leave, once the other
+       end conditions hold.
+     - Failing test ``fence_end_traffic``: with a request in every cycle the egress credits never all
+       returned, and the fence never ended.
+   * - A UIO head sits out its port's flexible choice while no bank offered UIO tags in the previous
+       cycle.
+     - Failing test ``posted_behind_uio``: a UIO read that waited for a tag held back its port's posted
+       writes and the ordered read behind them.
+   * - Tag generations live through ``rst_n``, which advances the generation of every outstanding tag,
+       and only a reset of both domains clears them.
+     - Failing test ``stale_completion``: after two core resets the epoch repeated, and a completion
+       from before them was delivered to a new request on the same tag.
+   * - The expiry scan starts after the last tag offered, and pass 1's bank pointer stops at a port that
+       withholds its item.
+     - Failing tests ``expiry_starvation`` and ``timeout_fairness``: low indices expired again before a
+       higher expired tag got its turn, and a port that offered only in every other cycle lost every
+       pass-1 offer, so a request could stay open without limit.
+   * - A bank holds up to four armed ECC injections.
+     - Failing test ``ecc_inject_twice``: a second ``ECC_INJECT`` write before an allocation overwrote
+       the first.
+   * - The stream readys and egress valids pass an AND gate with a reset synchronizer of their own.
+     - Failing test ``reset_outputs``: at the first rising edge after the assertion of ``rst_n`` they
+       still held their old values, so a transfer was taken into registers that the same edge reset.
