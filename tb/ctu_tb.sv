@@ -3257,6 +3257,46 @@ module ctu_tb;
     check_counters("core resets in mid-cycle");
   endtask
 
+  // a stalled port's expired tag is reported once, so its bank goes on to report another port's tag
+  task automatic test_expiry_report_once();
+    int period = 100;
+    ctu_request stalled;
+    ctu_request other;
+    fabric.delay_low = 3;
+    fabric.delay_high = 8;
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    aim_ordered(0, 0);
+    aim_ordered(1, 0);
+    set_timeout(period);
+    stalled = send(0, KIND_ORDERED, ANSWER_NEVER);
+    wait_state(stalled, REQUEST_ISSUED, 200, "expiry report once");
+
+    // posted writes take every egress credit of port 0, so its timeout item waits in the top
+    egress_mode[0] = 2;
+    for (int i = 0; i < 16; i++)
+      void'(send(0, KIND_POSTED));
+    cycles(period + period / 2);
+    other = send(1, KIND_ORDERED, ANSWER_NEVER);
+    wait_state(other, REQUEST_ISSUED, 200, "expiry report once");
+    if (stalled.tag[9:8] != 2'd0 || other.tag[9:8] != 2'd0)
+      model.fail($sformatf("expiry report once: tags %h and %h are not both in bank 0", stalled.tag, other.tag));
+    wait_ended(other, END_ERROR, 3 * period + LONE_EXPIRY_QUEUEING,
+               "expiry report once: port 1's tag in bank 0 while port 0's expired tag waits behind its stalled egress");
+    if (other.state == REQUEST_ENDED)
+      $display("expiry report once: %s ended %0d cycles after issue, with egr0 stalled", other.describe(),
+               other.end_cycle - other.issue_cycle);
+    if (stalled.state == REQUEST_ENDED)
+      model.fail($sformatf("expiry report once: %s ended while egr0_ready was low", stalled.describe()));
+    egress_mode[0] = 0;
+    wait_ended(stalled, END_ERROR, 500, "expiry report once, egress released");
+    drain(2000, "expiry report once");
+    #(CONFIG_DELAY + 20.0);
+    apb_expect(ADDRESS_TIMEOUTS, model.count_generated_timeout & 32'hFFFF, "TIMEOUTS after a report behind a stall");
+    set_timeout(0);
+    check_counters("expiry report once");
+  endtask
+
   // watchdog
 
   function automatic realtime test_limit(input string name);
@@ -3348,6 +3388,7 @@ module ctu_tb;
       "timeout_fairness": test_timeout_fairness();
       "ecc_inject_twice": test_ecc_inject_twice();
       "reset_outputs": test_reset_outputs();
+      "expiry_report_once": test_expiry_report_once();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
   endtask
