@@ -3297,6 +3297,89 @@ module ctu_tb;
     check_counters("expiry report once");
   endtask
 
+  // Bank 0's expiry scan is held on port 1's ordered tags (index 64 on) while port 0's tag at index 0 and
+  // port 2's at index 128 expire. Round robin from the last one reported takes index 128 first, and port 0's
+  // full timeout queue then holds the bank on index 0.
+  task automatic test_expiry_round_robin();
+    int period = 100;
+    ctu_request held[$];
+    ctu_request answered[$];
+    ctu_request lower[$];
+    ctu_request later;
+    int released;
+    fabric.delay_low = 3;
+    fabric.delay_high = 8;
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    aim_ordered(1, 0);
+    set_timeout(period);
+
+    // port 1 keeps four unanswered tags in bank 0, and its egress stalls
+    for (int i = 0; i < 13; i++) begin
+      ctu_request request = send(1, KIND_ORDERED, i % 4 == 0 ? ANSWER_NEVER : ANSWER_NORMAL);
+      request.carries_data = 0;
+      if (i % 4 == 0)
+        held.push_back(request);
+      else
+        answered.push_back(request);
+    end
+    foreach (held[i])
+      wait_state(held[i], REQUEST_ISSUED, 300, "expiry round robin");
+    foreach (answered[i])
+      wait_ended(answered[i], END_COMPLETION, 300, "expiry round robin");
+    egress_mode[1] = 2;
+    for (int i = 0; i < 16; i++)
+      void'(send(1, KIND_POSTED));
+    cycles(period + period / 2);
+
+    // a period later port 0 takes a tag in every bank and port 2 one in bank 0, then port 0 stalls
+    aim_ordered(0, 0);
+    aim_ordered(2, 0);
+    for (int i = 0; i < 4; i++) begin
+      lower.push_back(send(0, KIND_ORDERED, ANSWER_NEVER));
+      lower[i].carries_data = 0;
+    end
+    later = send(2, KIND_ORDERED, ANSWER_NEVER);
+    later.carries_data = 0;
+    foreach (lower[i])
+      wait_state(lower[i], REQUEST_ISSUED, 300, "expiry round robin");
+    wait_state(later, REQUEST_ISSUED, 300, "expiry round robin");
+    foreach (held[i]) begin
+      if (held[i].tag[9:8] != 2'd0 || held[i].tag[7:4] != 4'd4)
+        model.fail($sformatf("expiry round robin: %s took tag %h, not bank 0 index 64 to 79", held[i].describe(),
+                             held[i].tag));
+    end
+    if (lower[0].tag[9:8] != 2'd0 || lower[0].tag[7:4] != 4'd0 || later.tag[9:8] != 2'd0 || later.tag[7:4] != 4'd8)
+      model.fail($sformatf("expiry round robin: tags %h and %h are not bank 0 index 0 to 15 and 128 to 143",
+                           lower[0].tag, later.tag));
+    egress_mode[0] = 2;
+    for (int i = 0; i < 16; i++)
+      void'(send(0, KIND_POSTED));
+    cycles(3 * period + 100);
+
+    egress_mode[1] = 0;
+    released = cycle;
+    wait_ended(later, END_ERROR, LONE_EXPIRY_QUEUEING,
+               "expiry round robin: port 2's tag 128 after port 1's tags in bank 0, with egr0 stalled");
+    if (later.state == REQUEST_ENDED)
+      $display("expiry round robin: %s on tag %h ended %0d cycles after egr1 was released, with egr0 stalled",
+               later.describe(), later.tag, later.end_cycle - released);
+    foreach (lower[i]) begin
+      if (lower[i].state == REQUEST_ENDED)
+        model.fail($sformatf("expiry round robin: %s ended while egr0_ready was low", lower[i].describe()));
+    end
+    egress_mode[0] = 0;
+    foreach (held[i])
+      wait_ended(held[i], END_ERROR, 500, "expiry round robin, port 1 released");
+    foreach (lower[i])
+      wait_ended(lower[i], END_ERROR, 500, "expiry round robin, port 0 released");
+    drain(2000, "expiry round robin");
+    #(CONFIG_DELAY + 20.0);
+    apb_expect(ADDRESS_TIMEOUTS, model.count_generated_timeout & 32'hFFFF, "TIMEOUTS after the round robin");
+    set_timeout(0);
+    check_counters("expiry round robin");
+  endtask
+
   // watchdog
 
   function automatic realtime test_limit(input string name);
@@ -3389,6 +3472,7 @@ module ctu_tb;
       "ecc_inject_twice": test_ecc_inject_twice();
       "reset_outputs": test_reset_outputs();
       "expiry_report_once": test_expiry_report_once();
+      "expiry_round_robin": test_expiry_round_robin();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
   endtask
