@@ -3380,6 +3380,37 @@ module ctu_tb;
     check_counters("expiry round robin");
   endtask
 
+  // ECC_INJECT writes for bank 0 arrive among allocations in most of its cycles, and each arms one injection
+  task automatic test_ecc_inject_traffic();
+    int writes = 12;
+    logic [31:0] corrected;
+    fabric.delay_low = 3;
+    fabric.delay_high = 8;
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    for (int p = 0; p < 4; p++)
+      traffic(p, 0, 60, 40, 0);
+    cycles(100);
+    for (int i = 0; i < writes; i++) begin
+      apb_write(ADDRESS_ECC_INJECT, 32'h0000_0001);
+      #(random.range(0, 97) * 0.1);
+      cycles(random.range(20, 40));
+    end
+    #(CONFIG_DELAY);
+    cycles(200);
+    drain(3000, "ECC_INJECT under allocations");
+    #(CONFIG_DELAY + 20.0);
+    apb_read(ADDRESS_ECC_CORRECTED, corrected);
+    if (corrected - expected_corrected != writes) begin
+      model.fail($sformatf("ECC_INJECT under allocations: ECC_CORRECTED rose by %0d after %0d single-bit injections in bank 0, each allocation read once",
+                           corrected - expected_corrected, writes));
+      expected_corrected = corrected;
+    end else begin
+      expected_corrected += writes;
+    end
+    check_counters("ECC_INJECT under allocations");
+  endtask
+
   // watchdog
 
   function automatic realtime test_limit(input string name);
@@ -3473,6 +3504,7 @@ module ctu_tb;
       "reset_outputs": test_reset_outputs();
       "expiry_report_once": test_expiry_report_once();
       "expiry_round_robin": test_expiry_round_robin();
+      "ecc_inject_traffic": test_ecc_inject_traffic();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
   endtask
