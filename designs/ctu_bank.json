@@ -58,7 +58,7 @@
       "+test=linkdown +then=fence_order +seed=3",
       "+test=timeout +then=late_completion,expiry_starvation +seed=4",
       "+test=ecc +then=ecc_fence +seed=5",
-      "+test=unexpected +then=split_uio,timeout_fairness,expiry_report_once,expiry_round_robin +seed=6",
+      "+test=unexpected +then=split_uio,timeout_fairness,expiry_report_once,expiry_round_robin,expiry_report_range +seed=6",
       "+test=window +then=uio_write_fence +seed=7",
       "+test=backpressure +then=uio_exhausted +seed=8",
       "+test=reset_core +then=stale_completion +seed=9",

@@ -3380,6 +3380,128 @@ module ctu_tb;
     check_counters("expiry round robin");
   endtask
 
+  // Every ordered index of bank 0 in turn holds an expired tag of a port whose egress is stalled. Each round three
+  // ports hold two such tags each, which their two-entry timeout queues take without holding the bank, and the
+  // fourth port's UIO tag in bank 0 must still time out.
+  task automatic test_expiry_report_range();
+    int period = 32;
+    bit covered [256];
+    int count = 0;
+    int rounds = 0;
+    int longest = 0;
+    fabric.delay_low = 3;
+    fabric.delay_high = 8;
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    for (int p = 0; p < 4; p++)
+      aim_ordered(p, 0);
+    set_timeout(period);
+    for (int round = 0; round < 48 && count < 256; round++) begin
+      int checked_port = round % 4;
+      bit stalling [4];
+      ctu_request stalled[$];
+      ctu_request answered[$];
+      ctu_request posted[$];
+      ctu_request checked[$];
+      int last_issue = 0;
+      string indices = "";
+
+      // the next two bank 0 slots of each other port, with its ring positions in banks 1 to 3 answered
+      for (int p = 0; p < 4; p++) begin
+        stalling[p] = 0;
+        for (int slot = 0; slot < 64; slot++)
+          if (p != checked_port && !covered[64 * p + slot])
+            stalling[p] = 1;
+        if (!stalling[p])
+          continue;
+        for (int i = 0; i < 8; i++) begin
+          ctu_request request = send(p, KIND_ORDERED, i % 4 == 0 ? ANSWER_NEVER : ANSWER_NORMAL);
+          request.carries_data = 0;
+          if (i % 4 == 0)
+            stalled.push_back(request);
+          else
+            answered.push_back(request);
+        end
+      end
+      foreach (stalled[i])
+        wait_state(stalled[i], REQUEST_ISSUED, 300, "expiry report range");
+      foreach (answered[i])
+        wait_ended(answered[i], END_COMPLETION, 300, "expiry report range");
+
+      // posted writes take every egress credit before the tags expire
+      for (int p = 0; p < 4; p++) begin
+        if (!stalling[p])
+          continue;
+        egress_mode[p] = 2;
+        for (int i = 0; i < 10; i++)
+          posted.push_back(send(p, KIND_POSTED));
+      end
+      foreach (stalled[i]) begin
+        if (stalled[i].tag[10:8] != 3'd0)
+          model.fail($sformatf("expiry report range: %s took tag %h, not an ordered tag of bank 0", stalled[i].describe(),
+                               stalled[i].tag));
+        if (stalled[i].issue_cycle > last_issue)
+          last_issue = stalled[i].issue_cycle;
+        indices = {indices, i == 0 ? "" : ", ", $sformatf("%0d", stalled[i].tag[7:0])};
+      end
+
+      // the checked tag expires at least a period after the stalled ones
+      while (cycle < last_issue + 2 * period)
+        @(posedge clk);
+      for (int attempt = 0; attempt < 4 && (checked.size() == 0 || checked[$].tag[9:8] != 2'd0); attempt++) begin
+        ctu_request request = send(checked_port, KIND_UIO_READ, ANSWER_NEVER);
+        request.carries_data = 0;
+        checked.push_back(request);
+        wait_state(request, REQUEST_ISSUED, 200, "expiry report range");
+      end
+      if (checked[$].tag[9:8] != 2'd0)
+        model.fail($sformatf("expiry report range: no UIO read of port %0d took a tag in bank 0", checked_port));
+      wait_ended(checked[$], END_ERROR, 3 * period + LONE_EXPIRY_QUEUEING,
+                 $sformatf("expiry report range: port %0d's UIO tag in bank 0 while the other ports' expired tags at index %s wait behind their stalled egress",
+                           checked_port, indices));
+      if (checked[$].state == REQUEST_ENDED && checked[$].end_cycle - checked[$].issue_cycle > longest)
+        longest = checked[$].end_cycle - checked[$].issue_cycle;
+      foreach (stalled[i]) begin
+        if (stalled[i].state == REQUEST_ENDED)
+          model.fail($sformatf("expiry report range: %s ended while egr%0d_ready was low", stalled[i].describe(),
+                               stalled[i].port));
+      end
+
+      // each stalled error completion leaves behind the posted writes that filled its egress FIFO
+      for (int p = 0; p < 4; p++)
+        egress_mode[p] = 0;
+      foreach (stalled[i])
+        wait_ended(stalled[i], END_ERROR, 500, "expiry report range, egress released");
+      foreach (posted[i])
+        wait_ended(posted[i], END_LEFT, 500, "expiry report range, egress released");
+      foreach (checked[i])
+        wait_ended(checked[i], END_ERROR, 3 * period + LONE_EXPIRY_QUEUEING, "expiry report range");
+      foreach (stalled[i]) begin
+        int ahead = 0;
+        foreach (posted[k])
+          if (posted[k].port == stalled[i].port && posted[k].end_cycle < stalled[i].end_cycle)
+            ahead++;
+        if (ahead < 8)
+          model.fail($sformatf("expiry report range: %s on tag %h left after only %0d posted writes, so its tag did not stay expired behind a full egress FIFO",
+                               stalled[i].describe(), stalled[i].tag, ahead));
+        if (stalled[i].tag[10:8] == 3'd0 && !covered[stalled[i].tag[7:0]]) begin
+          covered[stalled[i].tag[7:0]] = 1;
+          count++;
+        end
+      end
+      rounds++;
+    end
+    $display("expiry report range: %0d ordered indices of bank 0 stalled in %0d rounds, checked UIO tags ended at most %0d cycles after issue",
+             count, rounds, longest);
+    if (count != 256)
+      model.fail($sformatf("expiry report range: %0d of the 256 ordered indices of bank 0 held a stalled expired tag", count));
+    drain(2000, "expiry report range");
+    #(CONFIG_DELAY + 20.0);
+    apb_expect(ADDRESS_TIMEOUTS, model.count_generated_timeout & 32'hFFFF, "TIMEOUTS after the index range");
+    set_timeout(0);
+    check_counters("expiry report range");
+  endtask
+
   // ECC_INJECT writes for bank 0 arrive among allocations in most of its cycles, and each arms one injection
   task automatic test_ecc_inject_traffic();
     int writes = 12;
@@ -3504,6 +3626,7 @@ module ctu_tb;
       "reset_outputs": test_reset_outputs();
       "expiry_report_once": test_expiry_report_once();
       "expiry_round_robin": test_expiry_round_robin();
+      "expiry_report_range": test_expiry_report_range();
       "ecc_inject_traffic": test_ecc_inject_traffic();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
