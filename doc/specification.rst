@@ -691,6 +691,10 @@ outside the port skew window to a nearby clock net inside it. Where the incremen
 pin without an access point, the nets of the pins it names lose their wires too and the route runs
 again, up to three times, before every signal net is routed again.
 
+The bank has no ECO stage. Its repair stage starts from the detailed route and takes two rounds, each
+judged on its own extraction, since routing every net of the bank again after the ECO stage's edits
+took its setup from -18.8 to -36.7 ps in run 27.
+
 The top's storage flops sit behind clock gates, and the tree clocks each gate ahead of the free flops by
 the delay of the subtree below it. A gate's enable therefore has less than a cycle, and every enable
 comes from registers or from the banks' outputs. The heads of the ingress buffers are not gated: their

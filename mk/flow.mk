@@ -6,7 +6,7 @@ FLOW_BANK_VIEWS := $(FLOW_BUILD)/ctu_bank/views
 FLOW_CORES_ctu_bank := 8
 FLOW_CORES_ctu_top := 12
 FLOW_LEVELS := ctu_bank ctu_top
-FLOW_STAGES_ctu_bank := synth floorplan place cts grt route eco finish
+FLOW_STAGES_ctu_bank := synth floorplan place cts grt route repair finish
 FLOW_STAGES_ctu_top := synth floorplan place cts grt route eco repair finish
 
 # the platform sets DONT_USE_CELLS with '=', so the list goes on the command line;
@@ -31,17 +31,17 @@ flow_steps_route := do-5_2_route
 # margin at the bank inputs, and keeps every register within 95 ps of the
 # latest clock sink of either level, the bank's by the insertion that its views
 # measure; its port registers stay within 5% of the period of their mean
-# (sign-off's port skew limit). The bank's makes no edit and keeps its
-# signed-off database
+# (sign-off's port skew limit)
 FLOW_ECO_TOP := ECO_PARTITION=ctu_bank ECO_PARTITION_HOLD_MARGIN=20 \
   ECO_PARTITION_CLOCK=$(FLOW_BANK_VIEWS)/ctu_bank_clock.txt ECO_SKEW_LIMIT=95 ECO_PORT_SKEW_LIMIT=47.15
 flow_steps_eco = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-  $(if $(filter ctu_top,$(1)),ECO_SETUP_MARGIN=10 $(FLOW_ECO_TOP) ECO_PORT_SKEW_MARGIN=8 ECO_RESULT=5_4_eco.odb) \
+  $(if $(filter ctu_top,$(1)),ECO_SETUP_MARGIN=10 $(FLOW_ECO_TOP) ECO_PORT_SKEW_MARGIN=8) ECO_RESULT=5_4_eco.odb \
   do-5_route.sdc
-# the top's repair mends what the extraction of its rerouted database still
-# misses, with an incremental route
-flow_steps_repair = run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair.tcl RUN_LOG_NAME_STEM=5_5_repair \
-  ECO_SETUP_MARGIN=5 $(FLOW_ECO_TOP) ECO_PORT_SKEW_MARGIN=4 do-5_route.sdc
+# the repair mends what the extraction still misses, with an incremental route.
+# The bank skips the ECO stage and repairs its routed database in two rounds:
+# in run 27 the ECO stage's full reroute took its setup from -18.8 to -36.7 ps
+flow_steps_repair = run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair.tcl RUN_LOG_NAME_STEM=5_5_repair ECO_SETUP_MARGIN=5 \
+  $(if $(filter ctu_top,$(1)),$(FLOW_ECO_TOP) ECO_PORT_SKEW_MARGIN=4,REPAIR_START=5_2_route.odb REPAIR_ROUNDS=2) do-5_route.sdc
 flow_steps_finish := do-finish do-gds
 
 flow_result_synth := 1_synth.odb
@@ -50,7 +50,7 @@ flow_result_place := 3_place.odb
 flow_result_cts := 4_cts.odb
 flow_result_grt := 5_1_grt.odb
 flow_result_route := 5_2_route.odb
-flow_result_eco = $(if $(filter ctu_top,$(1)),5_4_eco.odb,5_route.odb)
+flow_result_eco := 5_4_eco.odb
 flow_result_repair := 5_route.odb
 flow_result_finish := 6_final.odb
 
@@ -77,8 +77,8 @@ flow_previous_cts := place
 flow_previous_grt := cts
 flow_previous_route := grt
 flow_previous_eco := route
-flow_previous_repair := eco
-flow_previous_finish = $(if $(filter ctu_top,$(1)),repair,eco)
+flow_previous_repair = $(if $(filter ctu_top,$(1)),eco,route)
+flow_previous_finish := repair
 
 # synthesis reads only these settings besides the RTL; the SDC, which it only
 # copies, is given to the floorplan afresh

@@ -4,8 +4,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # every round starts from a routed database and its own extraction; the round
 # after the last only reports
 set scripts [file dirname [info script]]
-set database $::env(RESULTS_DIR)/5_4_eco.odb
-set rounds 1
+set start $::env(RESULTS_DIR)/[expr {[info exists ::env(REPAIR_START)] ? $::env(REPAIR_START) : "5_4_eco.odb"}]
+set database $start
+set rounds [expr {[info exists ::env(REPAIR_ROUNDS)] ? $::env(REPAIR_ROUNDS) : 1}]
 for {set round 1} {$round <= $rounds + 1} {incr round} {
   set placed $::env(RESULTS_DIR)/5_5_repair_placed_$round.odb
   set routed $::env(RESULTS_DIR)/5_5_repair_routed_$round.odb
@@ -55,7 +56,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   set database $routed
 }
 
-# fill, on the last routed database
+# fill, on the last routed database unless it is the ECO stage's, which has its own
 read_db $database
 if {$database ne "$::env(RESULTS_DIR)/5_4_eco.odb"} {
   filler_placement $::env(FILL_CELLS)

@@ -12,12 +12,18 @@ extract $::env(REPAIR_INPUT) $spef
 set ::clock_tree_built 1
 read_sdc $::env(CTU_SDC_FILE)
 
-# misses on the routed wires
-set port_pins [port_register_clock_pins clk]
-set port_mean [mean_arrival $port_pins]
-set port_ceiling [expr {$port_mean + $::env(ECO_PORT_SKEW_LIMIT) - $::env(ECO_PORT_SKEW_MARGIN)}]
-set port_floor [expr {2 * $port_mean - $port_ceiling}]
+# misses on the routed wires; the port window and the partition inputs are the
+# top's alone
 set port_misses {}
+set port_pins [dict create]
+set port_floor 0.0
+set port_ceiling 0.0
+if {[info exists ::env(ECO_PORT_SKEW_LIMIT)]} {
+  set port_pins [port_register_clock_pins clk]
+  set port_mean [mean_arrival $port_pins]
+  set port_ceiling [expr {$port_mean + $::env(ECO_PORT_SKEW_LIMIT) - $::env(ECO_PORT_SKEW_MARGIN)}]
+  set port_floor [expr {2 * $port_mean - $port_ceiling}]
+}
 dict for {name -} $port_pins {
   set arrival [get_property [get_pins $name] arrival_max_rise]
   if {$arrival > $port_ceiling || $arrival < $port_floor} {
@@ -41,12 +47,13 @@ foreach line $lines {
 }
 
 set partition_misses 0
+set partition_margin [expr {[info exists ::env(ECO_PARTITION_HOLD_MARGIN)] ? $::env(ECO_PARTITION_HOLD_MARGIN) : 0}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(ECO_PARTITION)} continue
+  if {![info exists ::env(ECO_PARTITION)] || [[$inst getMaster] getName] ne $::env(ECO_PARTITION)} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
     set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
-    if {$slack ne "" && $slack < $::env(ECO_PARTITION_HOLD_MARGIN)} {
+    if {$slack ne "" && $slack < $partition_margin} {
       incr partition_misses
     }
   }
@@ -56,7 +63,7 @@ set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_
 puts [format "repair: round %d, setup %.1f ps at %d endpoints, hold %.1f ps at %d endpoints, %d partition inputs under %s ps of hold,\
   %d pins over %.0f ps of slew, %d of %d port registers outside %.1f to %.1f ps" $round \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] $setup_misses [sta::time_sta_ui [sta::worst_slack_cmd min]] $hold_misses \
-  $partition_misses $::env(ECO_PARTITION_HOLD_MARGIN) [llength [concat {*}[dict values $slew_nets]]] $slew_limit \
+  $partition_misses $partition_margin [llength [concat {*}[dict values $slew_nets]]] $slew_limit \
   [llength $port_misses] [dict size $port_pins] $port_floor $port_ceiling]
 if {!$::env(REPAIR_EDIT) || $setup_misses + $hold_misses + $partition_misses + [dict size $slew_nets] + [llength $port_misses] == 0} {
   exit
@@ -152,8 +159,10 @@ dict for {name pins} $slew_nets {
 
 # setup by sizing and single register moves, hold by buffers, as in the ECO
 # stage; the register moves keep the skew window across levels
-set skew_ceiling [latest_clock_arrival $::env(ECO_PARTITION) $::env(ECO_PARTITION_CLOCK)]
-set skew_floor [expr {$skew_ceiling - $::env(ECO_SKEW_LIMIT)}]
+if {[info exists ::env(ECO_SKEW_LIMIT)]} {
+  set skew_ceiling [latest_clock_arrival $::env(ECO_PARTITION) $::env(ECO_PARTITION_CLOCK)]
+  set skew_floor [expr {$skew_ceiling - $::env(ECO_SKEW_LIMIT)}]
+}
 source [file join [file dirname [info script]] eco_timing.tcl]
 
 # port registers outside the port skew window move their clock pin to a
