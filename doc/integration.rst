@@ -241,7 +241,8 @@ layout. Their timing is derated by 10% both ways, as for any cell with a typical
 Estimates
 ---------
 
-Synthesis gives 45,827 cells a bank (run 14) and 72,831 at the top, 66,690 without buffers and ties
-(run 17), as the README's target table and the run table record them. The logic power, the scan chain
-lengths, the insertion delay of each partition and the lookup latency at each bank are to be measured.
+Synthesis gives 47,838 cells a bank with the RTL mends (run 28; 45,827 before them, run 14) and 72,831
+at the top, 66,690 without buffers and ties (run 17, before the mends), as the README's target table
+and the run table record them. The logic power, the scan chain lengths, the insertion delay of each
+partition and the lookup latency at each bank are to be measured.
 Every figure that rests on the SRAM models is an estimate.

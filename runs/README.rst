@@ -261,3 +261,22 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
      - 0 routing violations after seven passes
      - as run 24
      - 462 cells new, resized or moved, 308 clock pins moved; 105,926 fill cells
+   * - `27 <27_bank_mended.rst>`_
+     - ``ctu_bank`` with the mended RTL, ECO stage with a full reroute
+     - ECO stage; the machine stopped in the repair stage and nothing was kept
+     - +13.6 at global route; -18.8 extracted after detailed route, -36.7 after the ECO stage's reroute
+     - -4,256 after the ECO stage
+     - +6.2 after the ECO stage
+     - 0 at global route; 0 routing violations
+     - 8,225 after placement (56%)
+     - 47,838 at synthesis
+   * - `28 <28_bank_repair.rst>`_
+     - ``ctu_bank`` with the mended RTL, repair stage from the detailed route in two rounds
+     - GDS and ``signoff run``
+     - +13.6 at global route; -18.8 extracted after detailed route, +1.3 extracted after the repair
+       stage
+     - 0 after the repair stage
+     - +5.1 extracted after the repair stage
+     - 0 at global route; 0 routing violations
+     - 8,604 routed (58.1%)
+     - 47,838 at synthesis; 140 and 41 cells new, resized or moved in the two repair rounds
