@@ -280,3 +280,12 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
      - 0 at global route; 0 routing violations
      - 8,604 routed (58.1%)
      - 47,838 at synthesis; 140 and 41 cells new, resized or moved in the two repair rounds
+   * - `29 <29_top_mended.rst>`_
+     - ``ctu_top`` with the mended RTL on run 28's bank views
+     - global routing, stopped during its hold repair
+     - +0.01 after the tree; -218.5 at global route before repair, -34.9 after its setup repair
+     -
+     - -64.9 after the tree; 3,564 endpoints at global route before hold repair
+     - 0 at global route
+     - 71,851 with banks and SRAMs (79%) after placement
+     - 72,941 at synthesis

@@ -31,12 +31,15 @@ the RTL before the mends; run 22's sign-off failed by setup -11.5 ps at 24 endpo
 49 scan-in pins, 27 pins over the slew limit and port clock skew, and run 26 took it through the repair
 stage to GDS without a finished sign-off. From global routing to GDS the top took over ten hours
 at 12 threads in runs 25 and 26, so it has not yet followed the bank; `make flow` builds it from the
-bank's views.
+bank's views. Run 29 took the top with the mended RTL and run 28's bank views through synthesis (72,941
+cells), placement and the clock tree (setup +0.01 ps) into global routing, where the setup repair ended
+at -34.9 ps, 18 ps short of run 25's, the worst paths into the egress credit registers; it was stopped
+during the hold repair that follows.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | cells, `ctu_bank` at synthesis | 22,000 (size limit 66,000) | 23,450 at first synthesis, 45,827 after the second review, 47,838 with the mended RTL | runs 01, 14, 28 |
-| cells, `ctu_top` at synthesis | 16,000 (28,000 after the plan review) | 72,831; 66,690 without buffers and ties, over the size limit of 48,000 | runs 04, 15, 17 |
+| cells, `ctu_top` at synthesis | 16,000 (28,000 after the plan review) | 72,831; 66,690 without buffers and ties, over the size limit of 48,000; 72,941 with the mended RTL | runs 04, 15, 17, 29 |
 | bank sign-off | `SIGNOFF PASS` | with the mended RTL, pass (setup +1.3 ps at SS, hold +5.1 ps, IR drop 0.48%, no pin over the slew limit), from an empty build folder on a new machine (run 28); before the mends, pass at commit 05a2ffe (run 11); with the RTL of the second review, pass (setup +4.3 ps at SS, hold +6.2 ps at FF, IR drop 0.47%, no pin over the slew limit), rebuilt from a clean build folder with the same figures, last on a new machine | runs 28; 11, 14, 16 to 18, 24 |
 | bank utilization after placement | 53% | 53.4% (05a2ffe), 53% (after the second review), 56% with the mended RTL; 58.1% routed (`make check-utilization` fails) | runs 02, 14, 28 |
 | SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 17.3% routed with the mended RTL (run 28); top 8.6% routed | runs 03, 20, 28 |
@@ -53,7 +56,8 @@ bank's views.
 
 ### Open
 
-- The top is not signed off, and no layout of it carries the mended RTL. On the RTL before the mends,
+- The top is not signed off, and no routed layout of it carries the mended RTL (run 29 stopped at global
+  routing). On the RTL before the mends,
   run 22 (run 20's route through the ECO stage with useful skew) missed setup by 11.5 ps at SS over 24
   endpoints, the worst from port 0's fence flag to port 2's ordered output register, and hold by
   11.0 ps at FF over 49 scan-in pins of registers that the stage moved to later leaves; it also broke
