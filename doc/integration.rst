@@ -101,7 +101,7 @@ budget. Hold is met at the FF corner with a minimum delay of 0 ps outside on eve
 Pins
 ----
 
-The unit is 264.924 um wide and 344.52 um tall. Pin sides follow the data flow from the switch core on
+The unit is 274.104 um wide and 356.4 um tall. Pin sides follow the data flow from the switch core on
 the west to egress on the east. The exact order, pin by pin, is written by the pin placement step of the
 top's floorplan script, and the abstract LEF delivered with the views is the reference that the switch
 core matches.
@@ -126,10 +126,10 @@ core matches.
      - 138
      - M3, M5
 
-The west and east pins are spread over 99.46 um in the middle of each edge, from 122.53 to 221.99 um
-above the south edge, which is the band between the bank rows (120.53 to 223.99 um) less 2 um at each
-end. The south pins are spread over 9.0 um, from 127.94 to 136.94 um from the west edge. No pin is placed
-along the banks. These are the figures that the flow builds, with banks of 125.442 x 118.53 um. The
+The west and east pins are spread over 102.7 um in the middle of each edge, from 126.85 to 229.55 um
+above the south edge, which is the band between the bank rows (124.85 to 231.55 um) less 2 um at each
+end. The south pins are spread over 9.0 um, from 132.53 to 141.53 um from the west edge. No pin is placed
+along the banks. These are the figures that the flow builds, with banks of 130.032 x 122.85 um. The
 specification derives the plan's outline from the estimates and gives the built one under Built outline.
 
 Scan

@@ -576,8 +576,8 @@ edge, outputs the east half, and the clock pin is at the center.
 Built outline
 ~~~~~~~~~~~~~
 
-The flow's floorplan builds these figures. The bank is sized from its synthesis after the second review
-(45,827 cells, run 14), and the die, band and pin spans follow from the bank as in the plan.
+The flow's floorplan builds these figures. The bank is sized from its layout with the mended RTL
+(47,838 cells, run 28), and the die, band and pin spans follow from the bank as in the plan.
 
 .. list-table:: Built outline
    :header-rows: 1
@@ -586,28 +586,27 @@ The flow's floorplan builds these figures. The bank is sized from its synthesis 
      - Value
      - Derivation
    * - bank
-     - 125.442 x 118.53 um (2,323 sites, 437 rows)
-     - about 14,800 um², the first bank's 8,815 um² after placement scaled by its cells with scan and
-       SRAMs (3,129 + 1,404.5 um² in the first synthesis, 6,207 + 1,404.5 um² after the second
-       review), at a width near the least die with
-       the band at most 40% full of the top's first synthesis
+     - 130.032 x 122.85 um (2,408 sites, 453 rows)
+     - about 15,900 um², the 8,232 um² of run 28's bank after placement and its 8,604 um² after routing
+       at 51.8% and 54.1%, at the aspect of the bank sized before the mends (14,800 um² at a width
+       near the least die with the band at most 40% full of the top's first synthesis)
    * - die width
-     - 264.924 um (4,906 sites)
-     - 2 x 125.442 bank + 10.0 channel + 2 x 2.0 margin = 264.884, on the site grid
+     - 274.104 um (5,076 sites)
+     - 2 x 130.032 bank + 10.0 channel + 2 x 2.0 margin = 274.064, on the site grid
    * - die height
-     - 344.52 um (1,276 rows)
-     - 1.3 x 264.924 = 344.40, on the row grid, an aspect of 1.3004
+     - 356.4 um (1,320 rows)
+     - 1.3 x 274.104 = 356.34, on the row grid, an aspect of 1.3002
    * - band height
-     - 103.46 um, 120.53 to 223.99 um above the south edge
-     - 344.52 - 2 x 2.0 margin - 2 x 118.53 bank
+     - 106.7 um, 124.85 to 231.55 um above the south edge
+     - 356.4 - 2 x 2.0 margin - 2 x 122.85 bank
    * - west and east pin span
-     - 99.46 um, 122.53 to 221.99 um above the south edge
+     - 102.7 um, 126.85 to 229.55 um above the south edge
      - band less 2 um at each end
    * - south pin span
-     - 9.0 um, 127.94 to 136.94 um from the west edge
+     - 9.0 um, 132.53 to 141.53 um from the west edge
      - channel mouth less 0.5 um at each end
    * - bank pin spans
-     - 60.72 um for the inputs and 60.72 um for the outputs
+     - 63.02 um for the inputs and 63.02 um for the outputs
      - each half of the bank's pin edge less 1 um at each end, the clock pin at the center
 
 Channels

@@ -16,15 +16,13 @@ export CTU_TYPICAL_MACRO_LIBS = $(ADDITIONAL_LIBS)
 export SCAN_CHAINS = clk {0 1 2 3}
 
 # floorplan
-# 2,323 sites by 437 rows, about 14,800 um2: the synthesis after the second
-# review gave 5,725 um2 of cells (45,827 cells with the tag generations and the
-# UIO read counts), about 6,207 with scan, which takes the 8,815 um2 that held
-# the first synthesis's 3,129 at 53.4% after placement up in proportion; the
-# width is the least die of the top at an aspect of 1.3 with the band 40% full of
-# the top's first synthesis; a row's height is left at the south and north
-# edges, so that the outer rails keep their vias inside the die
-export DIE_AREA = 0 0 125.442 118.53
-export CORE_AREA = 0 0.27 125.442 118.26
+# 2,408 sites by 453 rows, about 15,900 um2: run 28's bank with the mended RTL
+# took 8,232 um2 after placement and 8,604 after routing, 55.6% and 58.1% of the
+# 14,800 um2 sized before the mends, so the outline grows by 7.5% at the same
+# aspect to hold them at 51.8% and 54.1%; a row's height is left at the south
+# and north edges, so that the outer rails keep their vias inside the die
+export DIE_AREA = 0 0 130.032 122.85
+export CORE_AREA = 0 0.27 130.032 122.58
 export MACRO_PLACEMENT_TCL = $(CTU_ROOT)/flow/ctu_bank/macros.tcl
 export PDN_TCL = $(CTU_ROOT)/flow/ctu_bank/pdn.tcl
 export POST_PDN_TCL = $(CTU_ROOT)/flow/ctu_bank/pins.tcl

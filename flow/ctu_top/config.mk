@@ -19,10 +19,10 @@ export GDS_ALLOW_EMPTY = fake.*
 export SCAN_CHAINS = clk {16 17 18 19 20 21 22} pclk {23}
 
 # floorplan
-# two banks of 125.4 um and the 10 um channel, with 2 um to each edge, and 1.3
-# times as tall; the band between the bank rows is 103.5 um
-export DIE_AREA = 0 0 264.924 344.52
-export CORE_AREA = 0 0.27 264.924 344.25
+# two banks of 130.0 um and the 10 um channel, with 2 um to each edge, and 1.3
+# times as tall; the band between the bank rows is 106.7 um
+export DIE_AREA = 0 0 274.104 356.4
+export CORE_AREA = 0 0.27 274.104 356.13
 export MACRO_PLACEMENT_TCL = $(CTU_ROOT)/flow/ctu_top/macros.tcl
 export PDN_TCL = $(CTU_ROOT)/flow/ctu_top/pdn.tcl
 export POST_PDN_TCL = $(CTU_ROOT)/flow/ctu_top/pins.tcl
