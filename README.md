@@ -169,7 +169,7 @@ repeated here, and where it cannot serve the design the item stays open in `sign
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` after installing what it needs, about 47 minutes from a clean clone against an aim of 20 before the longer bench runs of commit eb8bef2; at commit d0d8e39 the top's function group alone took 36 minutes from a clean clone, and the whole run was not timed |
+| `bash .ci/run` | the test command: `make ci` after installing what it needs; its three chains (the top's function group, the bank's, and the flow with its checks) run side by side, where one after the other they took 96 minutes from a clean clone at commit 2221dc0 against an aim of 20 |
 | `make ci` | bench, mutants and coverage on both levels, the bank through placement with its checks, `signoff run --early` on both levels, the floorplan check |
 | `make model` | both Murphi models (outside CI) |
 | `make signoff` | every level through the flow, `signoff run` on each level, then the own checks (outside CI) |
