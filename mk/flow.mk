@@ -24,8 +24,14 @@ flow_steps_synth := do-yosys-canonicalize do-yosys do-1_synth
 flow_steps_floorplan := do-floorplan
 flow_steps_place := do-place
 flow_steps_cts := do-cts
-# the top's hook is given here, not in its config, which every stage hashes
-flow_steps_grt = do-grt$(if $(filter ctu_top,$(1)), PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/top_pre_global_route.tcl)
+# the top's hook and routing settings are given here, not in its config, which
+# every stage hashes. Nets that cross the queue SRAM row in the band were taken
+# round it on M2 and M3, 218 ps of setup before repair in run 29's route; with
+# resistance-aware layers the critical tenth of the nets run over it on M6, and
+# the same database started repair at -18.9 ps
+FLOW_GRT_TOP := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/top_pre_global_route.tcl ENABLE_RESISTANCE_AWARE=1 \
+  GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 10"
+flow_steps_grt = do-grt$(if $(filter ctu_top,$(1)), $(FLOW_GRT_TOP))
 flow_steps_route := do-5_2_route
 # the top's ECO stage keeps a setup margin for its full reroute and a hold
 # margin at the bank inputs, and keeps every register within 95 ps of the

@@ -17,9 +17,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 972 "$delay_cells delay cells after hold repair"
 
+set resistance_aware [expr {[env_var_equals ENABLE_RESISTANCE_AWARE 1] ? "-resistance_aware" : ""}]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental {*}$resistance_aware
 
 # setup repair again after hold repair: the top's 4,117 hold endpoints took
 # about 2,000 buffers, whose legalization moved the wire length by 4% and left
@@ -30,7 +31,7 @@ repair_timing_helper -setup
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental {*}$resistance_aware
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
