@@ -111,8 +111,9 @@ during the hold repair that follows.
   completion in its unsure window as counted, which the unit did not do in one run from a random state
   on the RTL before the snapshot fix; and no directed run shows the snapshot fault from reset, since the
   interface specification says when `reqP_ready` must be high but not when it may be low.
-- The bench's runs take 41 s (top) and 43 s (bank) together, over the 40 s that keeps gate-level
-  simulation and mutants quick; CI takes about 47 minutes against its aim of 20.
+- The bench's runs take 44 to 48 s together on each level (commit eb8bef2), over the 40 s that keeps gate-level
+  simulation and mutants quick; CI takes about 41 minutes against its aim of 20, most of it in the
+  top's mutants (39 minutes for its function group).
 - Two mutant survivors cannot be reached from the ports. In the bank, the ECC decoder's compare of a data
   bit other than bit 0 with its Hamming position acts only when that bit is in error, and `ECC_INJECT`
   inverts only word bits 0 and 1, so the bench does not check the correction of data bits 1 to 56. At the
@@ -169,7 +170,7 @@ repeated here, and where it cannot serve the design the item stays open in `sign
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` after installing what it needs; its three chains (the top's function group, the bank's, and the flow with its checks) run side by side, where one after the other they took 96 minutes from a clean clone at commit 2221dc0 against an aim of 20 |
+| `bash .ci/run` | the test command: `make ci` after installing what it needs; its three chains (the top's function group, the bank's, and the flow with its checks) run side by side and took 41 minutes from a clean clone at commit ac0089d, at low priority beside a bank layout run, against an aim of 20 (96 minutes one after the other at commit 2221dc0) |
 | `make ci` | bench, mutants and coverage on both levels, the bank through placement with its checks, `signoff run --early` on both levels, the floorplan check |
 | `make model` | both Murphi models (outside CI) |
 | `make signoff` | every level through the flow, `signoff run` on each level, then the own checks (outside CI) |
