@@ -289,3 +289,22 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
      - 0 at global route
      - 71,851 with banks and SRAMs (79%) after placement
      - 72,941 at synthesis
+   * - `30 <30_bank_outline.rst>`_
+     - ``ctu_bank`` in the outline grown by 7.5%
+     - GDS and ``signoff run``
+     - +19.9 at global route; -10.2 extracted after detailed route, +6.6 extracted after the repair
+       stage
+     - 0 after the repair stage
+     - +4.9 extracted after the repair stage
+     - 0 at global route; 0 routing violations
+     - 8,232 after placement (51.8%), 8,622 routed (54.2%)
+     - 47,838 at synthesis; 28 cells new, resized or moved in the repair round
+   * - `31 <31_top_outline.rst>`_
+     - ``ctu_top`` in the grown die on run 30's bank views, resistance-aware global route
+     - global routing
+     - -9.3 after the tree; -20.9 at 487 endpoints at global route before repair
+     -
+     - -52.9 after the tree
+     - 0 at global route
+     - 76,281 with banks and SRAMs (78%) after placement
+     - see the record

@@ -7,7 +7,7 @@ port, and fences a port whose link goes down. It is built in ASAP7 at 1.06 GHz (
 `ctu_top` with four copies of the hardened partition `ctu_bank` and twelve SRAMs.
 
 ![ctu_top routed after its repair stage, run 26, on the RTL before the mends](runs/26_top_route.png)
-![ctu_bank routed with the mended RTL, run 28](runs/28_bank_route.png)
+![ctu_bank routed with the mended RTL in its grown outline, run 30](runs/30_bank_route.png)
 
 The specification is in `doc/` (reStructuredText): `doc/specification.rst` is the plan with its
 floorplan, clocking and derived budgets, `doc/interface.rst` defines everything seen at the ports and
@@ -23,27 +23,29 @@ generations that live through `rst_n`, the expiry scan's round robin with pass 1
 armed ECC injections a bank, and readys and egress valids held low from the assertion of `rst_n`. On
 the mended RTL the bench, coverage and mutant checks pass on both levels (figures below).
 
-The bank was laid out with the mended RTL in run 28, from an empty build folder at 8 threads:
-`SIGNOFF PASS` with setup +1.3 ps at SS, hold +5.1 ps, IR drop 0.48% and no pin over the slew limit,
-after a repair stage on the detailed route in place of the ECO stage (about 3 hours to GDS and 1 h 48 min
-of sign-off at 4 jobs). The top has not been laid out with the mended RTL. Its last layouts, runs 20 to 26, are of
-the RTL before the mends; run 22's sign-off failed by setup -11.5 ps at 24 endpoints, hold -11.0 ps at
-49 scan-in pins, 27 pins over the slew limit and port clock skew, and run 26 took it through the repair
-stage to GDS without a finished sign-off. From global routing to GDS the top took over ten hours
-at 12 threads in runs 25 and 26, so it has not yet followed the bank; `make flow` builds it from the
-bank's views. Run 29 took the top with the mended RTL and run 28's bank views through synthesis (72,941
-cells), placement and the clock tree (setup +0.01 ps) into global routing, where the setup repair ended
-at -34.9 ps, 18 ps short of run 25's, the worst paths into the egress credit registers; it was stopped
-during the hold repair that follows.
+The bank was laid out with the mended RTL in run 28 and again in run 30, in an outline grown by 7.5%
+to 130.032 x 122.85 um, since the mended RTL filled 58.1% of the old one against 53% within 2 points.
+Run 30 gave `SIGNOFF PASS` with setup +6.6 ps at SS, hold +4.9 ps at FF, IR drop 0.65% and no pin over
+the slew limit, at 54.2% routed, after a repair stage on the detailed route in place of the ECO stage
+(about 3 hours to GDS at 8 threads and 1 h 48 min of sign-off at 4 jobs). The top's die grew with the
+bank to 274.104 x 356.4 um. The top has not been routed with the mended RTL. Its last layouts, runs 20
+to 26, are of the RTL before the mends and of the smaller die; run 22's sign-off failed by setup
+-11.5 ps at 24 endpoints, hold -11.0 ps at 49 scan-in pins, 27 pins over the slew limit and port clock
+skew, and run 26 took it through the repair stage to GDS without a finished sign-off. From global
+routing to GDS the top took over ten hours at 12 threads in runs 25 and 26, more than one session of
+work allows after the bank. Run 29 found why global routing cost the top about 200 ps of setup: nets
+that cross the queue SRAM row were routed round it on M2 and M3. The top's global route is now
+resistance-aware, and run 31 (the mended RTL in the grown die, on run 30's views) started global
+routing's repair at -20.9 ps over 487 endpoints where run 29 started at -218.5 ps over 2,494.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells, `ctu_bank` at synthesis | 22,000 (size limit 66,000) | 23,450 at first synthesis, 45,827 after the second review, 47,838 with the mended RTL | runs 01, 14, 28 |
-| cells, `ctu_top` at synthesis | 16,000 (28,000 after the plan review) | 72,831; 66,690 without buffers and ties, over the size limit of 48,000; 72,941 with the mended RTL | runs 04, 15, 17, 29 |
-| bank sign-off | `SIGNOFF PASS` | with the mended RTL, pass (setup +1.3 ps at SS, hold +5.1 ps, IR drop 0.48%, no pin over the slew limit), from an empty build folder on a new machine (run 28); before the mends, pass at commit 05a2ffe (run 11); with the RTL of the second review, pass (setup +4.3 ps at SS, hold +6.2 ps at FF, IR drop 0.47%, no pin over the slew limit), rebuilt from a clean build folder with the same figures, last on a new machine | runs 28; 11, 14, 16 to 18, 24 |
-| bank utilization after placement | 53% | 53.4% (05a2ffe), 53% (after the second review), 56% with the mended RTL; 58.1% routed (`make check-utilization` fails) | runs 02, 14, 28 |
-| SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 17.3% routed with the mended RTL (run 28); top 8.6% routed | runs 03, 20, 28 |
-| bank insertion delay, SS | 280 ps budget | 168 to 200 ps extracted (05a2ffe); 186.5 to 213.4 ps (mean 198.5) from an ideal edge at the pin, extracted, in the views of the second review's bank; 183.7 to 210.8 ps (mean 199.1) with the mended RTL | runs 10, 24, 28 |
+| cells, `ctu_bank` at synthesis | 22,000 (size limit 66,000) | 23,450 at first synthesis, 45,827 after the second review, 47,838 with the mended RTL | runs 01, 14, 28, 30 |
+| cells, `ctu_top` at synthesis | 16,000 (28,000 after the plan review) | 72,831; 66,690 without buffers and ties, over the size limit of 48,000; 72,941 with the mended RTL | runs 04, 15, 17, 29, 31 |
+| bank sign-off | `SIGNOFF PASS` | with the mended RTL in the grown outline, pass (setup +6.6 ps at SS, hold +4.9 ps at FF, IR drop 0.65%, no pin over the slew limit, run 30); in the old outline, pass (setup +1.3 ps, hold +5.1 ps, IR drop 0.48%, run 28); before the mends, pass at commit 05a2ffe (run 11) and with the RTL of the second review (runs 14, 16 to 18, 24) | runs 30; 28; 11, 14, 16 to 18, 24 |
+| bank utilization | 53% | 51.8% after placement and 54.2% routed in the grown outline (`make check-utilization` passes); 55.6% and 58.1% in the old outline with the mended RTL; 53.4% (05a2ffe) and 53% (after the second review) before the mends | runs 30; 28; 02, 14 |
+| SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 17.0% routed with the mended RTL (run 30); top 8.6% routed | runs 03, 20, 30 |
+| bank insertion delay, SS | 280 ps budget | 168 to 200 ps extracted (05a2ffe); 186.5 to 213.4 ps (mean 198.5) from an ideal edge at the pin, extracted, in the views of the second review's bank; 187.6 to 215.8 ps (mean 201.2) with the mended RTL in the grown outline | runs 10, 24, 30 |
 | top insertion and skew | 595 ps and 100 ps across both levels | extracted: at most 481.5 ps with a skew of 102.9 ps at SS (113.9 in run 21), 309.7 ps and 76.8 ps at FF (`make check-clock-tree`); those figures count the SDC's clock driver (26.3 ps) into every bank register, and were not measured again with the corrected check | runs 21, 22, 24 |
 | top sign-off | `SIGNOFF PASS` | not run on the mended RTL. On the RTL before the mends, run 22: `SIGNOFF FAIL`, setup -11.5 ps at 24 endpoints, hold -11.0 ps at 49 (FF), 27 pins over the slew limit and port clock skew 49.0 against 47.2 ps from the ECO stage's new edits; IR drop, gate-level simulation, LVS, DRC and equivalence pass. Run 21: `SIGNOFF OPEN`, setup -28.5 ps at 443 endpoints, no failed check | runs 20 to 22 |
 | lookup latency, every bank | at most 7 cycles | 7 at banks 0 to 3 | bench `test=workload` |
@@ -56,8 +58,8 @@ during the hold repair that follows.
 
 ### Open
 
-- The top is not signed off, and no routed layout of it carries the mended RTL (run 29 stopped at global
-  routing). On the RTL before the mends,
+- The top is not signed off, and no routed layout of it carries the mended RTL or the grown die (runs 29
+  and 31 reached global routing). On the RTL before the mends,
   run 22 (run 20's route through the ECO stage with useful skew) missed setup by 11.5 ps at SS over 24
   endpoints, the worst from port 0's fence flag to port 2's ordered output register, and hold by
   11.0 ps at FF over 49 scan-in pins of registers that the stage moved to later leaves; it also broke
@@ -67,7 +69,7 @@ during the hold repair that follows.
 - `make signoff` has not been run from a clean checkout in one command. From global routing to GDS the
   top took over ten hours at 12 threads in runs 25 and 26 (global routing 77 minutes, detailed routing
   1 h 26 min, the ECO stage 1 h 57 min, the repair stage 5 h 24 min), the bank about 3 hours to GDS at 8 threads
-  and its sign-off 1 h 48 min at 4 jobs (run 28), so the rebuild has run in stages, each from the stamps of the last.
+  and its sign-off 1 h 48 min at 4 jobs (runs 28 and 30), so the rebuild has run in stages, each from the stamps of the last.
 - Clock skew across both levels read 102.9 ps at SS against 100 in run 22 with the own check of that
   time, which counted the SDC's `BUFx4` clock driver (26.3 ps) into every bank register. The check is
   corrected (run 24), and the top's tree aims the four bank pins at one depth by the bank's mean
@@ -91,8 +93,6 @@ during the hold repair that follows.
 - The workload carries 3.63 headers a cycle against 4.0. Most of the loss is pass 1's losers, which the
   RTL keeps out of pass 2 for timing; the plan's rule gave 3.89 in an unsynthesized copy, and the rest
   needs deeper UIO or posted staging (specification, Throughput).
-- The bank's utilization after routing is 58.1% against 53% within 2 points (run 28): the mends added
-  2,011 cells to a bank whose outline the top's floorplan fixes.
 - The top's views target (`make flow-ctu_top-views`: LEF abstract, Liberty at SS and FF, GDS) has run
   only on a small stand-in design, since no top has been routed since it was written.
 - The Murphi models keep the held-tag answer to the late completion; the RTL uses tag generations.
