@@ -302,7 +302,8 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
    * - `31 <31_top_outline.rst>`_
      - ``ctu_top`` in the grown die on run 30's bank views, resistance-aware global route
      - global routing
-     - -9.3 after the tree; -20.9 at 487 endpoints at global route before repair
+     - -9.3 after the tree; -20.9 at 487 endpoints at global route before repair, -12.5 during its
+       setup repair
      -
      - -52.9 after the tree
      - 0 at global route
