@@ -52,14 +52,16 @@ over 487 endpoints, against -218.5 ps over 2,494 in run 29's route of the smalle
    [INFO RSZ-0094] Found 487 endpoints with setup violations.
           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -20.874 |  -137114.6 |    -3414.4 |    487 | g_port\[3\].u_ingress.uio_head_error$_SDFFE_PN0P_
 
-Forty minutes into the setup repair (iteration 408) the worst endpoint stood at -12.5 ps, with the
-end-point TNS at -385 ps, and every recent iteration had kept it on the egress credit registers:
+Forty minutes into the setup repair (iteration 408) the worst endpoint stood at -12.5 ps on the
+egress credit registers. The repair then ended at -0.1 ps at one endpoint, against -34.9 ps in run 29:
 
 .. code-block:: text
 
         408* |       0 |      25 |        3 |      0 |     4 |    +0.0% |  -12.492 |  -136863.7 |     -384.9 |    487 | g_port\[0\].u_egress.credits\[3\]$_SDFF_PN1_/D
+      final |       0 |      90 |        3 |      0 |     5 |    +0.0% |   -0.075 |  -136809.8 |       -0.1 |      1 | u_crossbar.xin_hdr\[70\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 2639 endpoints with hold violations.
 
-The credit update runs from the rings through both allocator passes to ``grant`` in one cycle
-(19 cells in run 29's worst path), so sizing alone does not close it. Retiming the update by a
-cycle was proposed from run 29's analysis and has not been built. Hold repair, detailed routing and
-the later stages had not run when the session ended, and no sign-off was attempted.
+The hold repair that follows found 2,639 endpoints (3,564 in run 29) and was at iteration 630, worst
+-19.7 ps, when the session landed. The credit update still runs from the rings through both allocator
+passes to ``grant`` in one cycle; retiming it by a cycle was proposed from run 29's analysis and has
+not been built. Detailed routing and the later stages had not run, and no sign-off was attempted.

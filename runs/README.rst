@@ -302,10 +302,10 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
    * - `31 <31_top_outline.rst>`_
      - ``ctu_top`` in the grown die on run 30's bank views, resistance-aware global route
      - global routing
-     - -9.3 after the tree; -20.9 at 487 endpoints at global route before repair, -12.5 during its
-       setup repair
+     - -9.3 after the tree; -20.9 at 487 endpoints at global route before repair, -0.1 after its setup
+       repair
      -
-     - -52.9 after the tree
+     - -52.9 after the tree; 2,639 endpoints at global route before hold repair
      - 0 at global route
      - 76,281 with banks and SRAMs (78%) after placement
      - see the record

@@ -36,7 +36,9 @@ routing to GDS the top took over ten hours at 12 threads in runs 25 and 26, more
 work allows after the bank. Run 29 found why global routing cost the top about 200 ps of setup: nets
 that cross the queue SRAM row were routed round it on M2 and M3. The top's global route is now
 resistance-aware, and run 31 (the mended RTL in the grown die, on run 30's views) started global
-routing's repair at -20.9 ps over 487 endpoints where run 29 started at -218.5 ps over 2,494.
+routing's repair at -20.9 ps over 487 endpoints where run 29 started at -218.5 ps over 2,494, and
+its setup repair ended at -0.1 ps at one endpoint (run 29: -34.9 ps); its hold repair was still running
+when this record was written.
 
 | target | specification | measured | run |
 |---|---|---|---|
