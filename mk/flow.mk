@@ -43,11 +43,15 @@ FLOW_ECO_TOP := ECO_PARTITION=ctu_bank ECO_PARTITION_HOLD_MARGIN=20 \
 flow_steps_eco = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
   $(if $(filter ctu_top,$(1)),ECO_SETUP_MARGIN=10 $(FLOW_ECO_TOP) ECO_PORT_SKEW_MARGIN=8) ECO_RESULT=5_4_eco.odb \
   do-5_route.sdc
-# the repair mends what the extraction still misses, with an incremental route.
-# The bank skips the ECO stage and repairs its routed database in two rounds:
-# in run 27 the ECO stage's full reroute took its setup from -18.8 to -36.7 ps
+# the repair mends what the extraction still misses, with an incremental route,
+# on the detailed route itself: the ECO stage's full reroute lost what its edits
+# gained, at the bank from -18.8 to -36.7 ps (run 27) and at the top from
+# +9.8 to -23.1 ps (run 25), and took two hours at the top. The ECO stage stays
+# a target of its own, outside the chain of stages. The top repairs in one
+# round, since each of its incremental routes takes about an hour
 flow_steps_repair = run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair.tcl RUN_LOG_NAME_STEM=5_5_repair ECO_SETUP_MARGIN=5 \
-  $(if $(filter ctu_top,$(1)),$(FLOW_ECO_TOP) ECO_PORT_SKEW_MARGIN=4,REPAIR_START=5_2_route.odb REPAIR_ROUNDS=2) do-5_route.sdc
+  REPAIR_START=5_2_route.odb $(if $(filter ctu_top,$(1)),$(FLOW_ECO_TOP) ECO_PORT_SKEW_MARGIN=4 REPAIR_ROUNDS=1,REPAIR_ROUNDS=2) \
+  do-5_route.sdc
 flow_steps_finish := do-finish do-gds
 
 flow_result_synth := 1_synth.odb
@@ -83,7 +87,7 @@ flow_previous_cts := place
 flow_previous_grt := cts
 flow_previous_route := grt
 flow_previous_eco := route
-flow_previous_repair = $(if $(filter ctu_top,$(1)),eco,route)
+flow_previous_repair := route
 flow_previous_finish := repair
 
 # synthesis reads only these settings besides the RTL; the SDC, which it only

@@ -176,7 +176,7 @@ repeated here, and where it cannot serve the design the item stays open in `sign
 | `make ci` | bench, mutants and coverage on both levels, the bank through placement with its checks, `signoff run --early` on both levels, the floorplan check |
 | `make model` | both Murphi models (outside CI) |
 | `make signoff` | every level through the flow, `signoff run` on each level, then the own checks (outside CI) |
-| `make flow-ctu_bank-place`, `make flow-ctu_top-place` | one level through one stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` at the top only, `repair`, `finish`); each stage is redone when the content of its inputs changes |
+| `make flow-ctu_bank-place`, `make flow-ctu_top-place` | one level through one stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `finish`); `eco` also runs at the top alone, outside the chain of stages; each stage is redone when the content of its inputs changes |
 | `make flow-ctu_bank-views` | the bank's LEF, Liberty for each corner (one corner a session) and GDS for the top |
 | `make flow-ctu_top-views` | the top's LEF abstract, Liberty at SS and FF (one corner a session) and GDS for chip integration, also built by `make flow` |
 
