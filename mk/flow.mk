@@ -48,9 +48,11 @@ flow_steps_eco = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM
 # gained, at the bank from -18.8 to -36.7 ps (run 27) and at the top from
 # +9.8 to -23.1 ps (run 25), and took two hours at the top. The ECO stage stays
 # a target of its own, outside the chain of stages. The top repairs in one
-# round, since each of its incremental routes takes about an hour
+# round, since each of its incremental routes takes about an hour; with no
+# round it only reports and fills, as in run 32, whose round stopped on DRT-1231
+FLOW_TOP_REPAIR_ROUNDS ?= 1
 flow_steps_repair = run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair.tcl RUN_LOG_NAME_STEM=5_5_repair ECO_SETUP_MARGIN=5 \
-  REPAIR_START=5_2_route.odb $(if $(filter ctu_top,$(1)),$(FLOW_ECO_TOP) ECO_PORT_SKEW_MARGIN=4 REPAIR_ROUNDS=1,REPAIR_ROUNDS=2) \
+  REPAIR_START=5_2_route.odb $(if $(filter ctu_top,$(1)),$(FLOW_ECO_TOP) ECO_PORT_SKEW_MARGIN=4 REPAIR_ROUNDS=$(FLOW_TOP_REPAIR_ROUNDS),REPAIR_ROUNDS=2) \
   do-5_route.sdc
 flow_steps_finish := do-finish do-gds
 
