@@ -309,3 +309,12 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
      - 0 at global route
      - 76,281 with banks and SRAMs (78%) after placement
      - see the record
+   * - `32 <32_top_route.rst>`_
+     - ``ctu_top`` with the mended RTL, routed, and its sign-off
+     - GDS (repair round stopped) and ``signoff run``
+     - -31.7 at SS, extracted (sign-off); +0.5 at global route
+     - -1,070 (224 endpoints)
+     - -4.4 at FF at 1 endpoint (sign-off)
+     - 0 at global route; detailed route clean after six passes
+     - 77,540 with banks and SRAMs (79%)
+     - 80,737

@@ -6,7 +6,7 @@ tag on the completions that come back, holds posted writes behind earlier unorde
 port, and fences a port whose link goes down. It is built in ASAP7 at 1.06 GHz (943 ps) as the top level
 `ctu_top` with four copies of the hardened partition `ctu_bank` and twelve SRAMs.
 
-![ctu_top routed after its repair stage, run 26, on the RTL before the mends](runs/26_top_route.png)
+![ctu_top routed with the mended RTL in the grown die, run 32](runs/32_top_route.png)
 ![ctu_bank routed with the mended RTL in its grown outline, run 30](runs/30_bank_route.png)
 
 The specification is in `doc/` (reStructuredText): `doc/specification.rst` is the plan with its
@@ -28,17 +28,18 @@ to 130.032 x 122.85 um, since the mended RTL filled 58.1% of the old one against
 Run 30 gave `SIGNOFF PASS` with setup +6.6 ps at SS, hold +4.9 ps at FF, IR drop 0.65% and no pin over
 the slew limit, at 54.2% routed, after a repair stage on the detailed route in place of the ECO stage
 (about 3 hours to GDS at 8 threads and 1 h 48 min of sign-off at 4 jobs). The top's die grew with the
-bank to 274.104 x 356.4 um. The top has not been routed with the mended RTL. Its last layouts, runs 20
-to 26, are of the RTL before the mends and of the smaller die; run 22's sign-off failed by setup
--11.5 ps at 24 endpoints, hold -11.0 ps at 49 scan-in pins, 27 pins over the slew limit and port clock
-skew, and run 26 took it through the repair stage to GDS without a finished sign-off. From global
-routing to GDS the top took over ten hours at 12 threads in runs 25 and 26, more than one session of
-work allows after the bank. Run 29 found why global routing cost the top about 200 ps of setup: nets
-that cross the queue SRAM row were routed round it on M2 and M3. The top's global route is now
-resistance-aware, and run 31 (the mended RTL in the grown die, on run 30's views) started global
-routing's repair at -20.9 ps over 487 endpoints where run 29 started at -218.5 ps over 2,494, and
-its setup repair ended at -0.1 ps at one endpoint (run 29: -34.9 ps); its hold repair was still running
-when this record was written.
+bank to 274.104 x 356.4 um. Run 29 found why global routing cost the top about 200 ps of setup: nets
+that cross the queue SRAM row were routed round it on M2 and M3, and the top's global route is now
+resistance-aware. Run 32 routed the top with the mended RTL in the grown die, on run 30's views: global
+routing ended at +0.5 ps on its own parasitics, and detailed routing without violation after 1 h 42 min,
+but on the extraction setup read -31.7 ps at 224 endpoints. The repair stage's one round sized that to
++5.3 ps, and its incremental route stopped with DRT-1231 on a pin that it had not touched, so the GDS
+is the detailed route itself. Its sign-off (`SIGNOFF FAIL`) misses setup by 31.7 ps at SS, hold by
+4.4 ps at one stream input register at FF, the slew limit at three APB port pins, clock-pin slew at
+the typical corner (63.1 against 60 ps at 7 pins) and port clock skew at one register (47.6 against
+47.15 ps), and its reset crossing names a synchronizer that synthesis merged with the core's; DRC,
+LVS, IR drop (0.85%), equivalence, gate-level simulation, bench, coverage and mutants pass. The
+top now skips the ECO stage, as the bank does, since the stage's full reroute lost what its edits gained.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -46,10 +47,10 @@ when this record was written.
 | cells, `ctu_top` at synthesis | 16,000 (28,000 after the plan review) | 72,831; 66,690 without buffers and ties, over the size limit of 48,000; 72,941 with the mended RTL | runs 04, 15, 17, 29, 31 |
 | bank sign-off | `SIGNOFF PASS` | with the mended RTL in the grown outline, pass (setup +6.6 ps at SS, hold +4.9 ps at FF, IR drop 0.65%, no pin over the slew limit, run 30); in the old outline, pass (setup +1.3 ps, hold +5.1 ps, IR drop 0.48%, run 28); before the mends, pass at commit 05a2ffe (run 11) and with the RTL of the second review (runs 14, 16 to 18, 24) | runs 30; 28; 11, 14, 16 to 18, 24 |
 | bank utilization | 53% | 51.8% after placement and 54.2% routed in the grown outline (`make check-utilization` passes); 55.6% and 58.1% in the old outline with the mended RTL; 53.4% (05a2ffe) and 53% (after the second review) before the mends | runs 30; 28; 02, 14 |
-| SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 17.0% routed with the mended RTL (run 30); top 8.6% routed | runs 03, 20, 30 |
+| SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 17.0% routed with the mended RTL (run 30); top 8.6% routed before the mends, 7.7% with them (`make check-slvt-ctu_top`) | runs 03, 20, 30, 32 |
 | bank insertion delay, SS | 280 ps budget | 168 to 200 ps extracted (05a2ffe); 186.5 to 213.4 ps (mean 198.5) from an ideal edge at the pin, extracted, in the views of the second review's bank; 187.6 to 215.8 ps (mean 201.2) with the mended RTL in the grown outline | runs 10, 24, 30 |
-| top insertion and skew | 595 ps and 100 ps across both levels | extracted: at most 481.5 ps with a skew of 102.9 ps at SS (113.9 in run 21), 309.7 ps and 76.8 ps at FF (`make check-clock-tree`); those figures count the SDC's clock driver (26.3 ps) into every bank register, and were not measured again with the corrected check | runs 21, 22, 24 |
-| top sign-off | `SIGNOFF PASS` | not run on the mended RTL. On the RTL before the mends, run 22: `SIGNOFF FAIL`, setup -11.5 ps at 24 endpoints, hold -11.0 ps at 49 (FF), 27 pins over the slew limit and port clock skew 49.0 against 47.2 ps from the ECO stage's new edits; IR drop, gate-level simulation, LVS, DRC and equivalence pass. Run 21: `SIGNOFF OPEN`, setup -28.5 ps at 443 endpoints, no failed check | runs 20 to 22 |
+| top insertion and skew | 595 ps and 100 ps across both levels | with the mended RTL, extracted: 432.8 ps with a skew of 100.3 ps at SS, 280.4 ps and 73.4 ps at FF (`make check-clock-tree` fails by 0.3 ps); before the mends, 481.5 ps and 102.9 ps at SS with the check of that time, which counted the SDC's clock driver into every bank register | runs 32; 21, 22 |
+| top sign-off | `SIGNOFF PASS` | with the mended RTL, run 32: `SIGNOFF FAIL`, setup -31.7 ps at 224 endpoints (SS), hold -4.4 ps at 1 (FF), 3 pins over the slew limit, clock-pin slew 63.1 ps at TT, port skew 47.6 ps and the reset crossing; DRC, LVS, IR drop (0.85%), equivalence and gate-level simulation pass. On the RTL before the mends, run 22: `SIGNOFF FAIL`, setup -11.5 ps at 24 endpoints, hold -11.0 ps at 49 (FF), 27 pins over the slew limit and port clock skew 49.0 against 47.2 ps | runs 32; 20 to 22 |
 | lookup latency, every bank | at most 7 cycles | 7 at banks 0 to 3 | bench `test=workload` |
 | throughput, four egress streams | 4.0 headers a cycle | 3.63 (miss) | bench `test=workload` |
 | posted writes, n = 2 pattern of the review | 0.47 a cycle | 0.50 | bench `test=ordering` |
@@ -60,32 +61,36 @@ when this record was written.
 
 ### Open
 
-- The top is not signed off, and no routed layout of it carries the mended RTL or the grown die (runs 29
-  and 31 reached global routing). On the RTL before the mends,
-  run 22 (run 20's route through the ECO stage with useful skew) missed setup by 11.5 ps at SS over 24
-  endpoints, the worst from port 0's fence flag to port 2's ordered output register, and hold by
-  11.0 ps at FF over 49 scan-in pins of registers that the stage moved to later leaves; it also broke
-  the slew limit at 27 pins and the port clock skew at 11 port registers (49.0 against 47.2 ps). Run 26
-  took run 25's routed top through the repair stage to GDS (setup -8.3 ps and hold -10.8 ps on its own
-  extraction); its sign-off did not complete before the machine was replaced.
+- The top is not signed off. Run 32, its first routed layout with the mended RTL, misses setup by
+  31.7 ps at SS over 224 endpoints (worst from port 0's link synchronizer to the retire block's group
+  select), hold by 4.4 ps at FF at one stream input register, and the slew limit at three APB port
+  pins: the input buffer of `apb_pwdata[12]` at 387.5 ps at SS behind the 125 um from its south pin to
+  the band's rows, and the output buffers of `apb_prdata[16]` and `apb_prdata[19]` at 330 ps.
+  It also misses clock-pin slew at TT (63.1 ps at 7 pins on the leaves that drive the queue
+  SRAMs' clocks) and port skew at one register by 0.5 ps, and synthesis merged the port reset
+  synchronizer into the core's, so the crossing entry that names it matches nothing. The repair round that would have taken setup to +5.3 ps and mended the hold endpoint
+  and the output buffers did not finish its route (DRT-1231), so the GDS is the detailed route itself.
 - `make signoff` has not been run from a clean checkout in one command. From global routing to GDS the
   top took over ten hours at 12 threads in runs 25 and 26 (global routing 77 minutes, detailed routing
-  1 h 26 min, the ECO stage 1 h 57 min, the repair stage 5 h 24 min), the bank about 3 hours to GDS at 8 threads
-  and its sign-off 1 h 48 min at 4 jobs (runs 28 and 30), so the rebuild has run in stages, each from the stamps of the last.
-- Clock skew across both levels read 102.9 ps at SS against 100 in run 22 with the own check of that
-  time, which counted the SDC's `BUFx4` clock driver (26.3 ps) into every bank register. The check is
-  corrected (run 24), and the top's tree aims the four bank pins at one depth by the bank's mean
-  insertion, but the corrected skew of a routed top has not been measured.
+  1 h 26 min, the ECO stage 1 h 57 min, the repair stage 5 h 24 min), and 3 h 13 min in run 32 without
+  the ECO stage and with its repair round stopped (global routing 72 minutes, detailed routing 1 h 42 min);
+  the bank takes about 3 hours to GDS at 8 threads and its sign-off 1 h 48 min at 4 jobs (runs 28 and
+  30), and the top's sign-off 54 minutes at 12 jobs (run 32), so the rebuild has run in stages, each
+  from the stamps of the last. The ECO stage (`flow/scripts/eco.tcl`) ran in the chain up to commit
+  c8a903a and still runs alone as `make flow-ctu_top-eco`.
+- Clock skew across both levels reads 100.3 ps at SS against 100 on run 32 (`make check-clock-tree`:
+  insertion 432.8 ps, the top's own registers from 332.6 ps, the banks' from 349.9 ps), and 73.4 ps at
+  FF. The ECO stage, which held every register within 95 ps of the latest sink, is out of the chain.
 - At global routing, hold repair takes most of the top's stage: about 4,400 iterations, one an endpoint
   and pass, each updating the global-route parasitics, 35 minutes in run 25 with the delay cells and
   about 100 in run 24 with `BUFx2` alone. The worst endpoints are the stream input registers, whose
   minimum input delay is zero at the mean clock arrival and which miss by up to 67 ps at SS on the
   derated clock paths.
 - The repair stage's incremental route stopped with DRT-1231 on register pins that its round had not
-  touched in runs 23 and 26; clearing the named pins' nets (commit 999fab1) moved the stop to another pin
-  twice, and the fourth attempt routed. Each attempt took 20 to 70 minutes on the top. The round's hold
-  buffers and moved clock pins are judged without wire, and hold fell from -4.4 to -10.8 ps after the
-  route in run 26.
+  touched in runs 23, 26 and 32; clearing the named pins' nets (commit 999fab1) moved the stop to another pin
+  twice in run 26, and the fourth attempt routed. Each attempt took 20 to 70 minutes on the top (45 in
+  run 32). The round's hold buffers and moved clock pins are judged without wire, and hold fell from
+  -4.4 to -10.8 ps after the route in run 26.
 - The port window holds the port registers within 47.15 ps less a 4 ps margin of their mean arrival
   (433.7 ps in run 26). 125 stream input registers (`tail_data`) sit early on the shortest branches
   (383.2 to 390.1 ps, 50 of them outside the limit itself), and no clock net within 25 um arrives inside
@@ -95,8 +100,9 @@ when this record was written.
 - The workload carries 3.63 headers a cycle against 4.0. Most of the loss is pass 1's losers, which the
   RTL keeps out of pass 2 for timing; the plan's rule gave 3.89 in an unsynthesized copy, and the rest
   needs deeper UIO or posted staging (specification, Throughput).
-- The top's views target (`make flow-ctu_top-views`: LEF abstract, Liberty at SS and FF, GDS) has run
-  only on a small stand-in design, since no top has been routed since it was written.
+- The top's views target (`make flow-ctu_top-views`) wrote the LEF abstract (274.104 x 356.4 um, 1,892
+  pins), Liberty at SS and FF and the GDS from run 32's final database; those views carry its timing
+  misses.
 - The Murphi models keep the held-tag answer to the late completion; the RTL uses tag generations.
 - Weaknesses of the design found by reasoning and left as they are: a UIO head sits out its port's
   flexible choice only while no bank offered UIO tags in the previous cycle, so while tags are offered
