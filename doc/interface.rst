@@ -51,9 +51,10 @@ transfer, so a reset of the core alone inverts the epoch once the record is lear
 advances the generation of every tag that it finds outstanding (Fabric tags), so completions of requests
 that were outstanding when it was asserted are unexpected after the release, whatever the epoch.
 ``presetn`` clears the record, so after a reset of both domains the core takes epoch 0, and a ``rst_n``
-during which the APB side is in reset sets every generation to 0. A ``rst_n`` during which ``presetn`` is
-asserted, or that is asserted less than 3 ``pclk`` periods after the release of ``presetn``, therefore
-counts as a reset of both domains. The fabric must return no completion from before a reset of both
+during which the APB side is in reset sets every generation to 0. If ``presetn`` is asserted after a
+``rst_n`` and before the core's first configuration after it, the core takes either epoch. A ``rst_n``
+during which ``presetn`` is asserted, or that is asserted less than 3 ``pclk`` periods after the release
+of ``presetn``, therefore counts as a reset of both domains. The fabric must return no completion from before a reset of both
 domains.
 
 Top-level ports
