@@ -12,6 +12,9 @@ module ctu_tb;
   localparam int FENCE_END_BOUND = 30;
   // cycles in which posted writes and an ordered read pass a UIO read that waits for a tag
   localparam int POSTED_RELEASE_BOUND = 100;
+  // the same while the one bank with UIO tags is taken in pass 1 in every cycle, twice the 30 cycles that they
+  // take without the UIO read
+  localparam int BUSY_RELEASE_BOUND = 60;
   // cycles from allocation to the end of an unanswered request at TIMEOUT 200, three periods and queueing.
   // The specification allows 85,900 here, but this workload reports about one tag in four cycles, and the
   // bound holds it to that rate.
@@ -3007,6 +3010,186 @@ module ctu_tb;
     check_counters("posted writes behind a UIO read that waits for a tag");
   endtask
 
+  // posted writes and an ordered read pass a UIO read that waits for the one bank with UIO tags, while that
+  // bank is taken in pass 1 in every cycle by completions that are not the last
+  task automatic test_posted_behind_busy_uio();
+    int port = random.range(0, 3);
+    int fillers[$];
+    ctu_request fill[$];
+    ctu_request in_bank[$];
+    ctu_request targets [4][$];
+    int pieces [4][$];
+    int next [4];
+    int per_bank [4];
+    int first_bank;
+    int bank;
+    int released = 0;
+    int waiting;
+    ctu_request uio;
+    ctu_request posted[$];
+    ctu_request ordered;
+    int start = -1;
+    int completions_before = 0;
+    int completions_during = 0;
+    int last_posted = 0;
+    bit done = 0;
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    for (int q = 0; q < 4; q++)
+      if (q != port)
+        fillers.push_back(q);
+
+    // the other three ports hold UIO reads until no bank keeps four free UIO tags
+    for (int i = 0; i < 3 * 360; i++) begin
+      ctu_request read = send(fillers[i % 3], KIND_UIO_READ, ANSWER_HOLD);
+      read.header[105:96] = 10'd128;
+      read.carries_data = 0;
+      fill.push_back(read);
+    end
+    wait_allocation_stops(fill, "UIO tags taken by three ports");
+    for (int b = 0; b < 4; b++)
+      per_bank[b] = 0;
+    foreach (fill[i])
+      if (fill[i].state == REQUEST_ISSUED)
+        per_bank[fill[i].tag[9:8]]++;
+    for (int b = 0; b < 4; b++) begin
+      if (per_bank[b] < 253)
+        model.fail($sformatf("busy UIO bank: allocation stopped with %0d UIO tags of bank %0d in use", per_bank[b], b));
+    end
+
+    // the bank that holds most, one of them at random
+    first_bank = random.range(0, 3);
+    bank = first_bank;
+    for (int k = 1; k < 4; k++) begin
+      if (per_bank[(first_bank + k) % 4] > per_bank[bank])
+        bank = (first_bank + k) % 4;
+    end
+    aim_ordered(port, bank);
+
+    // the busy bank answers reads until none of the three ports waits for a tag, then eight more
+    foreach (fill[i])
+      if (fill[i].state == REQUEST_ISSUED && fill[i].tag[9:8] == 2'(bank))
+        in_bank.push_back(fill[i]);
+    for (int round = 0; round < 16; round++) begin
+      waiting = 0;
+      foreach (fill[i])
+        if (fill[i].state < REQUEST_ISSUED)
+          waiting++;
+      if (waiting == 0)
+        break;
+      repeat (waiting) begin
+        fabric.release_held(in_bank[released], 0);
+        released++;
+      end
+      wait_allocation_stops(fill, "UIO reads moved into the busy bank");
+    end
+    repeat (8) begin
+      fabric.release_held(in_bank[released], 0);
+      released++;
+    end
+    for (int i = 0; i < released; i++)
+      wait_ended(in_bank[i], END_COMPLETION, 300, "UIO reads answered in the busy bank");
+    cycles(20);
+    for (int b = 0; b < 4; b++)
+      per_bank[b] = 0;
+    waiting = 0;
+    foreach (fill[i]) begin
+      if (fill[i].state == REQUEST_ISSUED)
+        per_bank[fill[i].tag[9:8]]++;
+      if (fill[i].state < REQUEST_ISSUED)
+        waiting++;
+    end
+    $display("busy UIO bank: bank %0d holds %0d UIO reads, the others %0d %0d %0d, %0d waiting; port %0d sends", bank,
+             per_bank[bank], per_bank[(bank + 1) % 4], per_bank[(bank + 2) % 4], per_bank[(bank + 3) % 4], waiting, port);
+    if (waiting > 0)
+      model.fail($sformatf("busy UIO bank: %0d UIO reads of three ports still wait for a tag", waiting));
+    for (int b = 0; b < 4; b++) begin
+      if (b != bank && per_bank[b] < 253)
+        model.fail($sformatf("busy UIO bank: bank %0d has %0d UIO tags in use, so it still offers them", b, per_bank[b]));
+    end
+
+    // completions of one double word for the held reads in the busy bank, none of them the last
+    foreach (fill[i]) begin
+      if (fill[i].state == REQUEST_ISSUED && fill[i].tag[9:8] == 2'(bank)) begin
+        fabric.forget_request(fill[i]);
+        targets[fill[i].port].push_back(fill[i]);
+        pieces[fill[i].port].push_back(0);
+      end
+    end
+    foreach (fillers[k]) begin
+      next[fillers[k]] = 0;
+      if (targets[fillers[k]].size() == 0)
+        model.fail($sformatf("busy UIO bank: port %0d holds no UIO read in bank %0d", fillers[k], bank));
+    end
+    for (int step = 0; !done && (start < 0 || cycle - start <= BUSY_RELEASE_BOUND); step++) begin
+      foreach (fillers[k]) begin
+        int q = fillers[k];
+        while (targets[q].size() > 0 && fabric.ready[q].size() < 4) begin
+          int i = next[q];
+          fabric.ready[q].push_back(model.make_completion(q, targets[q][i].tag, targets[q][i], 1,
+                                                          4 * (128 - pieces[q][i]), 0));
+          pieces[q][i]++;
+          next[q] = (i + 1) % targets[q].size();
+        end
+      end
+
+      // a burst from a port with no UIO write outstanding
+      if (step == 100) begin
+        uio = send(port, KIND_UIO_READ);
+        uio.carries_data = 0;
+        for (int i = 0; i < 6; i++)
+          posted.push_back(send(port, KIND_POSTED));
+        ordered = send(port, KIND_ORDERED);
+        start = cycle;
+        foreach (fillers[k])
+          completions_before += accepted_completions[fillers[k]];
+      end
+      @(posedge clk);
+      if (start >= 0) begin
+        done = ordered.state >= REQUEST_ISSUED;
+        foreach (posted[i])
+          done &= posted[i].state == REQUEST_ENDED;
+      end
+    end
+
+    foreach (fillers[k])
+      completions_during += accepted_completions[fillers[k]];
+    completions_during -= completions_before;
+    foreach (posted[i]) begin
+      if (posted[i].state != REQUEST_ENDED)
+        model.fail($sformatf("%s accepted in cycle %0d still queued %0d cycles after port %0d sent it, behind %s that waits for bank %0d",
+                             posted[i].describe(), posted[i].accept_cycle, cycle - start, port, uio.describe(), bank));
+      else if (posted[i].end_cycle > last_posted)
+        last_posted = posted[i].end_cycle;
+    end
+    if (ordered.state < REQUEST_ISSUED)
+      model.fail($sformatf("%s accepted in cycle %0d not issued %0d cycles after port %0d sent it, behind %s that waits for bank %0d",
+                           ordered.describe(), ordered.accept_cycle, cycle - start, port, uio.describe(), bank));
+    else
+      $display("busy UIO bank: the last posted write left %0d cycles and %s %0d cycles after port %0d sent them, while %s was %s",
+               last_posted - start, ordered.describe(), ordered.issue_cycle - start, port, uio.describe(),
+               uio.state.name());
+    $display("busy UIO bank: %0d completions for bank %0d taken in %0d cycles", completions_during, bank, cycle - start);
+    if (4 * completions_during < 3 * (cycle - start))
+      model.fail($sformatf("busy UIO bank: only %0d completions for bank %0d taken in %0d cycles while port %0d's requests passed",
+                           completions_during, bank, cycle - start, port));
+
+    // the last piece of every read in the busy bank, then the rest answered
+    foreach (fillers[k]) begin
+      int q = fillers[k];
+      foreach (targets[q][i])
+        fabric.ready[q].push_back(model.make_completion(q, targets[q][i].tag, targets[q][i], 128 - pieces[q][i],
+                                                        4 * (128 - pieces[q][i]), 0));
+    end
+    fabric.release_all(1, 30);
+    foreach (fill[i])
+      wait_ended(fill[i], END_COMPLETION, 3000, "UIO reads once the busy bank is free");
+    wait_ended(uio, END_COMPLETION, 500, "UIO read that waited for the busy bank");
+    wait_ended(ordered, END_COMPLETION, 500, "ordered read behind a UIO read that waited for the busy bank");
+    drain(2000, "posted writes behind a UIO read that waits for a busy bank");
+    check_counters("posted writes behind a UIO read that waits for a busy bank");
+  endtask
+
   // rst_n alone, long enough after the configuration that it counts as a reset of the core alone
   task automatic core_reset_alone(input string what);
     realtime released;
@@ -3502,6 +3685,96 @@ module ctu_tb;
     check_counters("expiry report range");
   endtask
 
+  // UIO reads of one port in one bank, which the fabric never answers; reads that another bank takes are answered
+  task automatic unanswered_in_bank(input int port, input int bank, input int count, ref ctu_request found[$],
+                                    input string what);
+    for (int attempt = 0; attempt < 16 && found.size() < count; attempt++) begin
+      ctu_request batch[$];
+      ctu_request answered[$];
+      repeat (4 * (count - found.size())) begin
+        batch.push_back(send(port, KIND_UIO_READ, ANSWER_HOLD));
+        batch[$].carries_data = 0;
+      end
+      foreach (batch[i]) begin
+        wait_state(batch[i], REQUEST_ISSUED, 300, what);
+        if (batch[i].state == REQUEST_ISSUED && batch[i].tag[9:8] == 2'(bank) && found.size() < count) begin
+          fabric.forget_request(batch[i]);
+          found.push_back(batch[i]);
+        end else begin
+          fabric.release_held(batch[i], 1);
+          answered.push_back(batch[i]);
+        end
+      end
+      foreach (answered[i])
+        wait_ended(answered[i], END_COMPLETION, 300, what);
+    end
+    if (found.size() < count)
+      model.fail($sformatf("%s: only %0d of %0d UIO reads of port %0d took a tag in bank %0d", what, found.size(), count,
+                           port, bank));
+  endtask
+
+  // A port whose egress is stalled holds 16 expired UIO tags in bank 0, and another port's UIO tag there must still
+  // time out. The stalled reads are gathered with timeouts off, because the bank that a UIO read takes is the
+  // allocator's choice and gathering them can take longer than two periods.
+  task automatic test_expiry_stalled_port();
+    int period = 40;
+    int stalled_port = random.range(0, 3);
+    int other_port = (stalled_port + random.range(1, 3)) % 4;
+    ctu_request stalled[$];
+    ctu_request checked[$];
+    int bound;
+    int waited;
+    string outcome;
+    fabric.delay_low = 3;
+    fabric.delay_high = 8;
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    unanswered_in_bank(stalled_port, 0, 16, stalled, "expiry behind a stalled port");
+    egress_mode[stalled_port] = 2;
+    set_timeout(period);
+
+    // a period later, so the checked tag expires after the stalled ones
+    cycles(period);
+    unanswered_in_bank(other_port, 0, 1, checked, "expiry behind a stalled port");
+    if (checked.size() == 0) begin
+      egress_mode[stalled_port] = 0;
+      return;
+    end
+
+    // three periods, a report of bank 0 every 166 cycles for 17 expired tags, and 250 cycles to egress
+    bound = 3 * period + stalled.size() * 166 + LONE_EXPIRY_QUEUEING;
+    wait_ended(checked[0], END_ERROR, bound,
+               $sformatf("expiry behind a stalled port: port %0d's UIO tag in bank 0 while port %0d's %0d expired tags there wait behind egr%0d_ready low",
+                         other_port, stalled_port, stalled.size(), stalled_port));
+    if (checked[0].state == REQUEST_ENDED) begin
+      waited = checked[0].end_cycle - checked[0].issue_cycle;
+      outcome = "ended";
+    end else begin
+      waited = cycle - checked[0].issue_cycle;
+      outcome = "still open at";
+    end
+    $display("expiry behind a stalled port: %s on tag %h %s %0d cycles after issue, bound %0d, with egr%0d stalled",
+             checked[0].describe(), checked[0].tag, outcome, waited, bound, stalled_port);
+    if (checked[0].state == REQUEST_ENDED && waited > bound)
+      model.fail($sformatf("expiry behind a stalled port: %s ended %0d cycles after issue, above %0d", checked[0].describe(),
+                           waited, bound));
+    foreach (stalled[i]) begin
+      if (stalled[i].state == REQUEST_ENDED)
+        model.fail($sformatf("expiry behind a stalled port: %s ended while egr%0d_ready was low", stalled[i].describe(),
+                             stalled_port));
+    end
+
+    egress_mode[stalled_port] = 0;
+    foreach (stalled[i])
+      wait_ended(stalled[i], END_ERROR, bound, "expiry behind a stalled port, egress released");
+    wait_ended(checked[0], END_ERROR, bound, "expiry behind a stalled port, egress released");
+    drain(2000, "expiry behind a stalled port");
+    #(CONFIG_DELAY + 20.0);
+    apb_expect(ADDRESS_TIMEOUTS, model.count_generated_timeout & 32'hFFFF, "TIMEOUTS after expiries behind a stalled port");
+    set_timeout(0);
+    check_counters("expiry behind a stalled port");
+  endtask
+
   // ECC_INJECT writes for bank 0 arrive among allocations in most of its cycles, and each arms one injection
   task automatic test_ecc_inject_traffic();
     int writes = 12;
@@ -3542,6 +3815,7 @@ module ctu_tb;
       "fence_end_traffic", "posted_behind_uio", "reset_outputs": return 60000.0;
       "stale_completion", "ecc_inject_twice": return 60000.0;
       "expiry_starvation": return 80000.0;
+      "posted_behind_busy_uio", "expiry_stalled_port": return 60000.0;
       default: return 60000.0;
     endcase
   endfunction
@@ -3619,6 +3893,7 @@ module ctu_tb;
       "fence_order": test_fence_order();
       "fence_end_traffic": test_fence_end_traffic();
       "posted_behind_uio": test_posted_behind_uio();
+      "posted_behind_busy_uio": test_posted_behind_busy_uio();
       "stale_completion": test_stale_completion();
       "expiry_starvation": test_expiry_starvation();
       "timeout_fairness": test_timeout_fairness();
@@ -3627,6 +3902,7 @@ module ctu_tb;
       "expiry_report_once": test_expiry_report_once();
       "expiry_round_robin": test_expiry_round_robin();
       "expiry_report_range": test_expiry_report_range();
+      "expiry_stalled_port": test_expiry_stalled_port();
       "ecc_inject_traffic": test_ecc_inject_traffic();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
