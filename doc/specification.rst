@@ -102,11 +102,12 @@ items by round robin at each bank, and a bank's pointer stops at a port that wit
 bank rather than passing it, because a port that offers only in every other cycle could otherwise meet
 the pointer only in the cycles in which it withholds. Pass 2 gives each port that made no pass-1 request
 a free bank for its flexible item. A UIO request needs a bank that reports at least four free UIO tags,
-because up to three allocations can be in flight toward its free list, and a UIO head sits out its port's
-flexible choice while no bank offered UIO tags in the previous cycle, so that it holds back no posted
-release or ordered request behind it. A port whose flexible item lost in the previous cycle,
-or whose fixed-target item won, withholds its fixed-target item from pass 1, so neither kind starves the
-other. A source's head advances only when its slot is granted.
+because up to three allocations can be in flight toward its free list. A UIO head sits out its port's
+flexible choice while no bank offered UIO tags in the previous cycle, and a UIO head that loses pass 2
+while pass 1 holds every bank that offers UIO tags passes the port's turn to the posted release and the
+ordered request behind it, so that it holds back neither. A port whose flexible item lost in the
+previous cycle, or whose fixed-target item won, withholds its fixed-target item from pass 1, so neither
+kind starves the other. A source's head advances only when its slot is granted.
 
 The plan also gives pass 2 to a port that lost in pass 1. The RTL leaves that out, so that pass 2 does not
 wait for the pass-1 arbiters: their grants would then come ahead of pass 2's port ranking and the
@@ -836,3 +837,8 @@ report, a review or a failing test, named in its commit.
    * - The stream readys and egress valids pass an AND gate with a reset synchronizer of their own.
      - Failing test ``reset_outputs``: at the first rising edge after the assertion of ``rst_n`` they
        still held their old values, so a transfer was taken into registers that the same edge reset.
+   * - A UIO head that loses pass 2 while pass 1 holds every bank that offers UIO tags passes its
+       port's flexible turn.
+     - Failing test ``posted_behind_busy_uio``: with one bank offering UIO tags and taken in pass 1 in
+       every cycle, a UIO read held its port's posted writes and the ordered read behind them past the
+       test's 60 cycles.

@@ -67,9 +67,10 @@ module ctu_allocator (
   logic [3:0]      flex_uio;
   logic            uio_offered;
 
-  // a UIO head that needs a tag sits out the flexible choice while no bank offered UIO tags in the last cycle, so it
-  // does not hold back the posted release or the refused ordered request behind it. the register keeps the bank pins
-  // off the choice, and pass 2 still checks the uio_ready of the bank that it gives.
+  // a UIO head that needs a tag sits out the flexible choice while no bank offered UIO tags in the last cycle, and the
+  // flexible pointer passes one that lost while pass 1 held every offering bank, so that it does not hold back the
+  // posted release or the refused ordered request behind it. the register keeps the bank pins off the choice, and
+  // pass 2 still checks the uio_ready of the bank that it gives.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       uio_offered <= 1'b0;
@@ -135,8 +136,10 @@ module ctu_allocator (
   logic [3:0][1:0] port_rank;
   logic [3:0][1:0] bank_rank;
   logic [3:0]      flex_won;
+  logic            uio_blocked;
 
   assign flex_request = flex_offer & ~fixed_offer;
+  assign uio_blocked = (uio_ready & ~bank_busy) == 4'd0;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -192,6 +195,8 @@ module ctu_allocator (
         end
         if (flex_won[p]) begin
           flex_pointer[p] <= flex_select[p][2] ? 2'd0 : encode({1'b0, flex_select[p]}) + 2'd1;
+        end else if (flex_request[p] && flex_uio[p] && uio_blocked) begin
+          flex_pointer[p] <= 2'd1;
         end
       end
       for (int b = 0; b < 4; b++) begin
