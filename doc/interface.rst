@@ -364,9 +364,10 @@ Timeouts
 has a 2-bit age that is cleared when the tag is allocated and counts ticks up to 3. A tag whose age is 3
 has expired: the bank reports it once, and the unit issues a generated error completion for it and frees
 it, so a request with no completion ends between two and three periods after its allocation, plus
-queueing. While egress is ready and no port is fenced, its bank reports it within 166 cycles of the
-previous report or of its expiry, after at most 511 other expired tags of that bank, and its error completion leaves at
-most 250 cycles after the report, so the queueing is at most 85,300 cycles. The error completion acts only while the tag's age is still 3, so a tag that was freed and
+queueing. While its port's egress is ready and no port is fenced, its bank reports it within 166 cycles
+of the previous report or of its expiry, after at most 511 other expired tags of that bank, and its error
+completion leaves at most 250 cycles after the report, so the queueing is at most 85,300 cycles whatever
+the egress of the other ports does. The error completion acts only while the tag's age is still 3, so a tag that was freed and
 allocated again in the meantime is left alone. ``TIMEOUTS`` counts the error completions that acted, also
 one that an uncorrectable error drops. While a port is fenced its ordered tags are answered by the
 containment walk in ring order, and timeout items for them are dropped. The fence begins at the third or

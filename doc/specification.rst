@@ -263,8 +263,11 @@ so a containment ``ERROR`` can only meet a tag of its own port, and stage 3 acts
 valid and its stored port matches.
 
 Each bank reports its expired tags with their port, one at a time in round robin from the tag after the
-last one reported, and the top queues them by port and issues ``TIMEOUT`` items. A ``TIMEOUT`` acts only while the tag's age is still saturated. Allocation
-clears the age, so a tag that was freed and allocated again while the item waited is left alone.
+last one reported, and the top queues them by port and issues ``TIMEOUT`` items. A report whose port's
+queue is full is kept as a bit of its tag and goes back into the queue when it has room, so a port whose
+egress stalls holds back no other port's reports. A ``TIMEOUT`` acts only while the tag's age is still
+saturated. Allocation clears the age, so a tag that was freed and allocated again while the item waited is
+left alone.
 
 An uncorrectable ECC error means that the tag's state is lost. The result is dropped and counted, and
 the port that owns the tag is fenced as for a link-down. The device on a link that stays up has not
@@ -842,3 +845,7 @@ report, a review or a failing test, named in its commit.
      - Failing test ``posted_behind_busy_uio``: with one bank offering UIO tags and taken in pass 1 in
        every cycle, a UIO read held its port's posted writes and the ordered read behind them past the
        test's 60 cycles.
+   * - The timeout block keeps a report whose port's queue is full as a bit of its tag.
+     - Failing test ``expiry_stalled_port``: behind a port whose egress stalled with its queue full,
+       the bank's holding register kept that port's report, and another port's UIO read in the same
+       bank stayed open past its bound of 3,192 cycles.

@@ -3480,9 +3480,10 @@ module ctu_tb;
     check_counters("expiry report once");
   endtask
 
-  // Bank 0's expiry scan is held on port 1's ordered tags (index 64 on) while port 0's tag at index 0 and
-  // port 2's at index 128 expire. Round robin from the last one reported takes index 128 first, and port 0's
-  // full timeout queue then holds the bank on index 0.
+  // Bank 0's expiry scan meets port 1's ordered tags (index 64 on) behind its stalled egress while port 0's
+  // tag at index 0 and port 2's at index 128 expire, and port 0's egress stalls too. Port 2's tag must end
+  // by the time port 1's egress has been released; since the stalled ports' reports no longer hold the
+  // bank, it ends before the release.
   task automatic test_expiry_round_robin();
     int period = 100;
     ctu_request held[$];

@@ -104,14 +104,15 @@ top now skips the ECO stage, as the bank does, since the stage's full reroute lo
   pins), Liberty at SS and FF and the GDS from run 32's final database; those views carry its timing
   misses.
 - The Murphi models keep the held-tag answer to the late completion; the RTL uses tag generations.
-- Weaknesses of the design found by reasoning and left as they are: a UIO head sits out its port's
-  flexible choice only while no bank offered UIO tags in the previous cycle, so while tags are offered
-  and its pass-2 offers keep losing to other ports, the posted writes and ordered requests behind it
-  still wait for it; and once a port's timeout queue at the top is full behind its stalled egress, the
-  bank's holding register keeps that port's next timeout item and holds the bank's expiry reports for
-  every port until the egress moves (test `expiry_round_robin` relies on it). The interface
-  specification's timeout queueing bound of 85,300 cycles is loose, the product of worst cases that do
-  not occur together.
+- Weaknesses of the design found by reasoning and left as they are: a UIO head whose only offering bank
+  is taken in pass 1 in every cycle waits as long as that lasts, which the interface specification
+  allows. Such a head passes its port's turn after each loss while posted writes or ordered requests wait
+  behind it, so it competes in every other cycle, and a bank that is free in just the other cycles would
+  keep it waiting while they last. A report taken back from the timeout block's tag bits can hold the
+  bank's holding register in a cycle in which the bank offered nothing, so the bank's next report waits
+  for it; the interface specification's 166 cycles a report was not derived again for this case. The
+  timeout queueing bound of 85,300 cycles is loose, the product of worst cases that do not occur
+  together.
 - Weaknesses of the bench, found while the random power-on failure of run 17 was traced: the
   `uio_exhausted` part expects port 0's completions for tags 32 to 63 to reach their bank before the
   sweep does, an order that the interface specification does not fix, and it holds only because the
