@@ -849,3 +849,6 @@ report, a review or a failing test, named in its commit.
      - Failing test ``expiry_stalled_port``: behind a port whose egress stalled with its queue full,
        the bank's holding register kept that port's report, and another port's UIO read in the same
        bank stayed open past its bound of 3,192 cycles.
+   * - The reset synchronizers' flops are kept through synthesis.
+     - Sign-off of run 32: synthesis merged the synchronizer of the readys and egress valids into the
+       core's, so the reset crossing entry named cells that the layout did not have.

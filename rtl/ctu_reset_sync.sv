@@ -6,6 +6,8 @@ module ctu_reset_sync (
 
   logic first_stage;
 
+  // kept, so that synthesis does not merge two synchronizers of the same reset into one
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_stage <= 1'b0;
