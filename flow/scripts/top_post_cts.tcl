@@ -29,6 +29,7 @@ proc pin_centre {iterm} {
 }
 
 # each queue SRAM's clock pins go on the nearest leaf of the free tree
+set sram_leaves [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name clock_net
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -42,9 +43,18 @@ foreach entry $::sram_clock_pins {
     }
   }
   $iterm connect [lindex $best 1]
+  dict set sram_leaves [[lindex $best 0] getName] [lindex $best 0]
   utl::info FLW 962 [format "%s/%s on %s, %.1f um away" $inst_name $pin_name \
     [[lindex $best 1] getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# the leaves that took SRAM clock pins read 63.1 ps of clock slew at TT against
+# 60 at their flops on BUFx12 (run 32), so they drive on BUFx16f
+set sram_leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+dict for {name leaf} $sram_leaves {
+  $leaf swapMaster $sram_leaf_master
+}
+utl::info FLW 969 "[dict size $sram_leaves] leaves with SRAM clock pins on BUFx16f"
 
 # each bank pin takes a buffer of its own on the free tree where the clock
 # arrives the bank's own mean insertion (its views, slow corner, extracted)

@@ -24,9 +24,12 @@ global_route -end_incremental {*}$resistance_aware
 
 # setup repair again after hold repair: the top's 4,117 hold endpoints took
 # about 2,000 buffers, whose legalization moved the wire length by 4% and left
-# setup at -43 ps in the flow's mode (run 17)
+# setup at -43 ps in the flow's mode (run 17). The routed extraction read setup
+# 31.7 ps worse than these parasitics (run 32, +0.5 against -31.7 ps), so this
+# pass keeps 20 ps of margin, as the bank's repairs do
 estimate_parasitics -global_routing
 report_worst_slack -max
+set ::env(SETUP_SLACK_MARGIN) 20
 repair_timing_helper -setup
 
 global_route -start_incremental
