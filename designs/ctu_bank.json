@@ -54,13 +54,13 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=ordering +then=posted_behind_uio +seed=2",
+      "+test=ordering +then=posted_behind_uio,posted_behind_busy_uio +seed=2",
       "+test=linkdown +then=fence_order +seed=3",
       "+test=timeout +then=late_completion,expiry_starvation +seed=4",
       "+test=ecc +then=ecc_fence +seed=5",
       "+test=unexpected +then=split_uio,timeout_fairness,expiry_report_once,expiry_round_robin,expiry_report_range +seed=6",
       "+test=window +then=uio_write_fence +seed=7",
-      "+test=backpressure +then=uio_exhausted +seed=8",
+      "+test=backpressure +then=uio_exhausted,expiry_stalled_port +seed=8",
       "+test=reset_core +then=stale_completion +seed=9",
       "+test=reset_apb +then=reset_outputs +seed=10",
       "+test=reset_both +then=ecc_inject_twice,ecc_inject_traffic +seed=11",
