@@ -73,7 +73,7 @@
       "+test=window +then=uio_write_fence +seed=7",
       "+test=backpressure +then=uio_exhausted,expiry_stalled_port +seed=8",
       "+test=reset_core +then=stale_completion +seed=9",
-      "+test=reset_apb +then=reset_outputs +seed=10",
+      "+test=reset_apb +then=reset_outputs,expiry_scan_wrap +seed=10",
       "+test=reset_both +then=ecc_inject_twice,ecc_inject_traffic +seed=11",
       "+test=reset_crossing +then=fence_end_traffic +seed=12"
     ]

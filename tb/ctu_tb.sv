@@ -3776,6 +3776,140 @@ module ctu_tb;
     check_counters("expiry behind a stalled port");
   endtask
 
+  // Port 2 holds its 16 ordered tags of bank 0 in index 128 to 143 and ports 0 and 1 hold every index below 128,
+  // all taken with timeouts off, so that they expire together. Ports 0 and 1 then take each index again as soon as
+  // it is freed. Round robin from the tag after the last one reported means that once one of these tags has been
+  // reported, port 2's tags above it that still wait go before any index at or below it. A report shows at the
+  // ports only through its error completion, which leaves after it and, on a ready port, within 250 cycles of it.
+  task automatic test_expiry_scan_wrap();
+    int period = 32;
+    int limit = 4000;
+    int enabled;
+    int started;
+    int ring [4];
+    ctu_request group[$];
+    ctu_request below[$];
+    ctu_request anchors[$];
+    ctu_request first = null;
+    ctu_request last = null;
+    ctu_request early = null;
+    int lowest;
+    int highest;
+    bit open;
+    fabric.delay_low = 3;
+    fabric.delay_high = 8;
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    aim_ordered(2, 0);
+
+    // every ring full with timeouts off, the positions in banks 1 to 3 answered
+    for (int p = 0; p < 3; p++) begin
+      ring[p] = model.ring[p];
+      for (int i = 0; i < (p == 2 ? 61 : 256); i++) begin
+        ctu_request request = send(p, KIND_ORDERED, ring[p] % 4 == 0 ? ANSWER_NEVER : ANSWER_NORMAL);
+        request.carries_data = 0;
+        ring[p]++;
+        if (p == 2 && request.answer == ANSWER_NEVER)
+          group.push_back(request);
+        else
+          below.push_back(request);
+      end
+    end
+    foreach (below[i])
+      wait_state(below[i], below[i].answer == ANSWER_NORMAL ? REQUEST_ENDED : REQUEST_ISSUED, 1000, "expiry scan wrap");
+    foreach (group[i]) begin
+      wait_state(group[i], REQUEST_ISSUED, 1000, "expiry scan wrap");
+      if (group[i].tag[10:8] != 3'd0 || group[i].tag[7:4] != 4'd8)
+        model.fail($sformatf("expiry scan wrap: %s took tag %h, not bank 0 index 128 to 143", group[i].describe(),
+                             group[i].tag));
+    end
+    enabled = cycle;
+    set_timeout(period);
+    started = cycle;
+
+    // ports 0 and 1 take each freed index again until port 2's tags have ended
+    do begin
+      for (int p = 0; p < 2; p++) begin
+        while (request_queue[p].size() < 2) begin
+          ctu_request request = send(p, KIND_ORDERED, ring[p] % 4 == 0 ? ANSWER_NEVER : ANSWER_NORMAL);
+          request.carries_data = 0;
+          ring[p]++;
+          below.push_back(request);
+        end
+      end
+      @(posedge clk);
+      open = 0;
+      foreach (group[i])
+        if (group[i].state != REQUEST_ENDED)
+          open = 1;
+    end while (open && cycle - started < limit);
+    for (int p = 0; p < 2; p++)
+      request_queue[p].delete();
+    while (presenting_request[0] || presenting_request[1])
+      @(posedge clk);
+    foreach (group[i])
+      wait_ended(group[i], END_ERROR, 3 * period + 85300, "expiry scan wrap");
+    foreach (below[i])
+      if (below[i].state != REQUEST_NEW)
+        wait_ended(below[i], below[i].answer == ANSWER_NORMAL ? END_COMPLETION : END_ERROR, 3 * period + 85300,
+                   "expiry scan wrap");
+    lowest = group[0].end_cycle;
+    highest = group[0].end_cycle;
+    foreach (group[i]) begin
+      if (group[i].end_cycle < lowest)
+        lowest = group[i].end_cycle;
+      if (group[i].end_cycle > highest)
+        highest = group[i].end_cycle;
+    end
+
+    // every tag taken before TIMEOUT was written expired at the same tick
+    foreach (below[i])
+      if (below[i].issue_cycle >= 0 && below[i].issue_cycle < enabled && below[i].end_kind == END_ERROR &&
+          below[i].tag[10:8] == 3'd0)
+        anchors.push_back(below[i]);
+    foreach (group[i])
+      anchors.push_back(group[i]);
+
+    // an anchor reported before one of port 2's tags above it, and an index at or below the anchor that expired
+    // after the anchor's report and was reported before that tag
+    foreach (anchors[i]) begin
+      ctu_request anchor = anchors[i];
+      ctu_request waiting = null;
+      if (early != null)
+        break;
+      foreach (group[k])
+        if (group[k].tag[7:0] > anchor.tag[7:0] && (waiting == null || group[k].end_cycle > waiting.end_cycle))
+          waiting = group[k];
+      if (waiting == null || waiting.end_cycle - 250 <= anchor.end_cycle)
+        continue;
+      foreach (below[j]) begin
+        ctu_request request = below[j];
+        if (request.issue_cycle < 0 || request.end_kind != END_ERROR || request.tag[10:8] != 3'd0 ||
+            request.tag[7:0] > anchor.tag[7:0])
+          continue;
+        if (request.issue_cycle - 16 + 2 * period < anchor.end_cycle && request.end_cycle - 250 <= anchor.end_cycle)
+          continue;
+        if (request.end_cycle < waiting.end_cycle - 250) begin
+          early = request;
+          first = anchor;
+          last = waiting;
+          break;
+        end
+      end
+    end
+    $display("expiry scan wrap: port 2's tags in bank 0 ended %0d to %0d cycles after TIMEOUT was written, at most %0d cycles apart",
+             lowest - enabled, highest - enabled, highest - lowest);
+    if (early != null)
+      model.fail($sformatf("expiry scan wrap: %s on bank 0 index %0d expired after the error completion of index %0d left in cycle %0d, and its own left in cycle %0d, more than 250 cycles before that of index %0d in cycle %0d, which had expired with index %0d",
+                           early.describe(), early.tag[7:0], first.tag[7:0], first.end_cycle, early.end_cycle,
+                           last.tag[7:0], last.end_cycle, first.tag[7:0]));
+    drain(2000, "expiry scan wrap");
+    #(CONFIG_DELAY + 20.0);
+    apb_expect(ADDRESS_TIMEOUTS, model.count_generated_timeout & 32'hFFFF, "TIMEOUTS after the scan wrap");
+    set_timeout(0);
+    check_counters("expiry scan wrap");
+  endtask
+
   // ECC_INJECT writes for bank 0 arrive among allocations in most of its cycles, and each arms one injection
   task automatic test_ecc_inject_traffic();
     int writes = 12;
@@ -3817,6 +3951,7 @@ module ctu_tb;
       "stale_completion", "ecc_inject_twice": return 60000.0;
       "expiry_starvation": return 80000.0;
       "posted_behind_busy_uio", "expiry_stalled_port": return 60000.0;
+      "expiry_scan_wrap": return 30000.0;
       default: return 60000.0;
     endcase
   endfunction
@@ -3904,6 +4039,7 @@ module ctu_tb;
       "expiry_round_robin": test_expiry_round_robin();
       "expiry_report_range": test_expiry_report_range();
       "expiry_stalled_port": test_expiry_stalled_port();
+      "expiry_scan_wrap": test_expiry_scan_wrap();
       "ecc_inject_traffic": test_ecc_inject_traffic();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
