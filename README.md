@@ -20,8 +20,11 @@ The RTL was frozen at commit e3c6e2a and has changed since for failing tests alo
 its test in the specification's RTL freeze: the posted queue's snapshot, and then the fence end under
 traffic, the UIO head that sits out its port's flexible choice while no bank offers UIO tags, tag
 generations that live through `rst_n`, the expiry scan's round robin with pass 1's pointer rule, four
-armed ECC injections a bank, and readys and egress valids held low from the assertion of `rst_n`. On
-the mended RTL the bench, coverage and mutant checks pass on both levels (figures below).
+armed ECC injections a bank, readys and egress valids held low from the assertion of `rst_n`, a UIO
+head that passes its port's flexible turn while pass 1 holds every bank that offers UIO tags, the
+timeout block's tag bits for the reports of a port whose queue is full, and reset synchronizers kept
+through synthesis. On the mended RTL the bench, coverage and mutant checks pass on both levels
+(figures below).
 
 The bank was laid out with the mended RTL in run 28 and again in run 30, in an outline grown by 7.5%
 to 130.032 x 122.85 um, since the mended RTL filled 58.1% of the old one against 53% within 2 points.
@@ -55,8 +58,8 @@ top now skips the ECO stage, as the bank does, since the stage's full reroute lo
 | throughput, four egress streams | 4.0 headers a cycle | 3.63 (miss) | bench `test=workload` |
 | posted writes, n = 2 pattern of the review | 0.47 a cycle | 0.50 | bench `test=ordering` |
 | bench, twelve runs | pass | pass on both levels; the runs take 45.3 s together at the top and 47.6 s in the bank at commit eb8bef2 | `signoff run --only lock,design,bench` |
-| coverage, lines and branches | 90% | top 99.5% and 99.4%, bank 100% and 100%, at commit 0fb87f2 | `signoff run --only coverage` |
-| mutants caught, all and control logic | 85% and 70% | top 30 of 30 and 19 of 20 at commit 0fb87f2, bank 29 of 30 and 20 of 20 at commit eb8bef2 | `signoff run --only mutants` |
+| coverage, lines and branches | 90% | top 99.5% and 99.5% at commit 526aaff, bank 100% and 100% at commit 4b9378f | `signoff run --only coverage` |
+| mutants caught, all and control logic | 85% and 70% | top 30 of 30 and 19 of 20 at commit 526aaff, bank 28 of 30 and 20 of 20 at commit 4b9378f | `signoff run --only mutants` |
 | protocol models | no error in five minutes | ordering 7.6 M states, bank pipeline 14.9 M states | `make model` |
 
 ### Open
@@ -121,14 +124,26 @@ top now skips the ECO stage, as the bank does, since the stage's full reroute lo
   on the RTL before the snapshot fix; and no directed run shows the snapshot fault from reset, since the
   interface specification says when `reqP_ready` must be high but not when it may be low.
 - The bench's runs take 44 to 48 s together on each level (commit eb8bef2), over the 40 s that keeps gate-level
-  simulation and mutants quick; CI takes about 41 minutes against its aim of 20, most of it in the
-  top's mutants (39 minutes for its function group).
+  simulation and mutants quick; CI took 31 minutes against its aim of 20 from a clean clone of commit
+  1a5bd8b, most of it in the top's function group (31 minutes).
 - Two mutant survivors cannot be reached from the ports. In the bank, the ECC decoder's compare of a data
   bit other than bit 0 with its Hamming position acts only when that bit is in error, and `ECC_INJECT`
   inverts only word bits 0 and 1, so the bench does not check the correction of data bits 1 to 56. At the
   top, the egress clock-gate enable term `stored != 0` matters only while the output register is empty,
   and then nothing is stored and the entry that it writes is written again before it is read; it saves
   power and changes no output, but its proof does not finish on the top.
+- A third bank survivor appeared with the timeout block's tag bits: ordered index 167 of bank 0 never
+  marked reported (mutant 11 of the bank's draw). The bank then reports that tag again on each pass of
+  its scan, and the top queues stale `TIMEOUT` items for it, which act on nothing; in
+  `expiry_report_range` the tag was reported 18 times, and the ports showed only one egress header a
+  cycle later. No bound of the interface specification is broken, so no test catches it. Before the
+  mend, the repeated reports held the bank's holding register behind a stalled port, which
+  `expiry_report_once` saw. Test `expiry_round_robin` still passes, but its check of port 2's tag after
+  port 1's release no longer tests the hold, since the tag now ends before the release. In
+  `expiry_stalled_port` the other port's read ends about 110 cycles after issue against its bound of
+  3,192, so a mend that still delayed reports by up to about 3,000 cycles would pass, and that read
+  always takes index 0. `expiry_scan_wrap`, added for the bank's mutant 12, rests on the
+  specification's loose 250 cycles from a report to its error completion.
 
 ## Own checks
 
