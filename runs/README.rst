@@ -318,3 +318,12 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
      - 0 at global route; detailed route clean after six passes
      - 77,540 with banks and SRAMs (79%)
      - 80,737
+   * - `33 <33_top_mended.rst>`_
+     - ``ctu_top`` with the RTL of issue 27, from synthesis, routed, and its sign-off
+     - GDS (repair stage with no round) and ``signoff run``
+     - -44.4 at SS, extracted (sign-off); +5.7 at global route
+     - -26,310 (1,410 endpoints)
+     - -10.2 at FF at 30 endpoints (sign-off)
+     - 0 at global route; detailed route clean after six passes
+     - 79,836 with banks and SRAMs (82%) after placement; 83.2% routed (sign-off)
+     - 98,671 at synthesis; 89,544 without buffers and ties

@@ -6,7 +6,7 @@ tag on the completions that come back, holds posted writes behind earlier unorde
 port, and fences a port whose link goes down. It is built in ASAP7 at 1.06 GHz (943 ps) as the top level
 `ctu_top` with four copies of the hardened partition `ctu_bank` and twelve SRAMs.
 
-![ctu_top routed with the mended RTL in the grown die, run 32](runs/32_top_route.png)
+![ctu_top routed with the RTL of issue 27 in the grown die, run 33](runs/33_top_route.png)
 ![ctu_bank routed with the mended RTL in its grown outline, run 30](runs/30_bank_route.png)
 
 The specification is in `doc/` (reStructuredText): `doc/specification.rst` is the plan with its
@@ -43,17 +43,25 @@ the typical corner (63.1 against 60 ps at 7 pins) and port clock skew at one reg
 47.15 ps), and its reset crossing names a synchronizer that synthesis merged with the core's; DRC,
 LVS, IR drop (0.85%), equivalence, gate-level simulation, bench, coverage and mutants pass. The
 top now skips the ECO stage, as the bank does, since the stage's full reroute lost what its edits gained.
+Run 33 laid out the top again from synthesis with the RTL of issue 27, whose timeout tag bits took the
+top from 72,941 to 98,671 cells at synthesis and its placement from 78% to 82%. Its sign-off
+(`SIGNOFF FAIL`) misses setup by 44.4 ps at 1,410 endpoints at SS and hold by 10.2 ps at 30 endpoints
+at FF, with no repair round on the detailed route; 47 pins exceed the slew limit at SS, most of them on
+one net of the tag bits, and clock-pin slew at TT reads 81.8 ps at 5 pins. The reset crossing now
+finds both synchronizers and every port register lies within the port skew limit. DRC, LVS, IR drop
+(1.02%), power (234.2 mW), equivalence, gate-level simulation, bench, coverage and mutants pass, and
+the `levels` check fails since the bank's run 30 sign-off predates three files that its bench compiles.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | cells, `ctu_bank` at synthesis | 22,000 (size limit 66,000) | 23,450 at first synthesis, 45,827 after the second review, 47,838 with the mended RTL | runs 01, 14, 28, 30 |
-| cells, `ctu_top` at synthesis | 16,000 (28,000 after the plan review) | 72,831; 66,690 without buffers and ties, over the size limit of 48,000; 72,941 with the mended RTL | runs 04, 15, 17, 29, 31 |
+| cells, `ctu_top` at synthesis | 16,000 (28,000 after the plan review) | 72,831; 66,690 without buffers and ties, over the size limit of 48,000; 72,941 with the mended RTL; 98,671 (89,544 without buffers and ties) with the RTL of issue 27 | runs 04, 15, 17, 29, 31, 33 |
 | bank sign-off | `SIGNOFF PASS` | with the mended RTL in the grown outline, pass (setup +6.6 ps at SS, hold +4.9 ps at FF, IR drop 0.65%, no pin over the slew limit, run 30); in the old outline, pass (setup +1.3 ps, hold +5.1 ps, IR drop 0.48%, run 28); before the mends, pass at commit 05a2ffe (run 11) and with the RTL of the second review (runs 14, 16 to 18, 24) | runs 30; 28; 11, 14, 16 to 18, 24 |
 | bank utilization | 53% | 51.8% after placement and 54.2% routed in the grown outline (`make check-utilization` passes); 55.6% and 58.1% in the old outline with the mended RTL; 53.4% (05a2ffe) and 53% (after the second review) before the mends | runs 30; 28; 02, 14 |
 | SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 17.0% routed with the mended RTL (run 30); top 8.6% routed before the mends, 7.7% with them (`make check-slvt-ctu_top`) | runs 03, 20, 30, 32 |
 | bank insertion delay, SS | 280 ps budget | 168 to 200 ps extracted (05a2ffe); 186.5 to 213.4 ps (mean 198.5) from an ideal edge at the pin, extracted, in the views of the second review's bank; 187.6 to 215.8 ps (mean 201.2) with the mended RTL in the grown outline | runs 10, 24, 30 |
 | top insertion and skew | 595 ps and 100 ps across both levels | with the mended RTL, extracted: 432.8 ps with a skew of 100.3 ps at SS, 280.4 ps and 73.4 ps at FF (`make check-clock-tree` fails by 0.3 ps); before the mends, 481.5 ps and 102.9 ps at SS with the check of that time, which counted the SDC's clock driver into every bank register | runs 32; 21, 22 |
-| top sign-off | `SIGNOFF PASS` | with the mended RTL, run 32: `SIGNOFF FAIL`, setup -31.7 ps at 224 endpoints (SS), hold -4.4 ps at 1 (FF), 3 pins over the slew limit, clock-pin slew 63.1 ps at TT, port skew 47.6 ps and the reset crossing; DRC, LVS, IR drop (0.85%), equivalence and gate-level simulation pass. On the RTL before the mends, run 22: `SIGNOFF FAIL`, setup -11.5 ps at 24 endpoints, hold -11.0 ps at 49 (FF), 27 pins over the slew limit and port clock skew 49.0 against 47.2 ps | runs 32; 20 to 22 |
+| top sign-off | `SIGNOFF PASS` | with the RTL of issue 27, run 33: `SIGNOFF FAIL`, setup -44.4 ps at 1,410 endpoints (SS), hold -10.2 ps at 30 (FF), 47 pins over the slew limit, clock-pin slew 81.8 ps at TT and the `levels` check; DRC, LVS, IR drop (1.02%), equivalence, gate-level simulation, crossings and port skew pass. With the mended RTL, run 32: `SIGNOFF FAIL`, setup -31.7 ps at 224 endpoints (SS), hold -4.4 ps at 1 (FF), 3 pins over the slew limit, clock-pin slew 63.1 ps at TT, port skew 47.6 ps and the reset crossing; DRC, LVS, IR drop (0.85%), equivalence and gate-level simulation pass. On the RTL before the mends, run 22: `SIGNOFF FAIL`, setup -11.5 ps at 24 endpoints, hold -11.0 ps at 49 (FF), 27 pins over the slew limit and port clock skew 49.0 against 47.2 ps | runs 33; 32; 20 to 22 |
 | lookup latency, every bank | at most 7 cycles | 7 at banks 0 to 3 | bench `test=workload` |
 | throughput, four egress streams | 4.0 headers a cycle | 3.63 (miss) | bench `test=workload` |
 | posted writes, n = 2 pattern of the review | 0.47 a cycle | 0.50 | bench `test=ordering` |
@@ -64,15 +72,17 @@ top now skips the ECO stage, as the bank does, since the stage's full reroute lo
 
 ### Open
 
-- The top is not signed off. Run 32, its first routed layout with the mended RTL, misses setup by
-  31.7 ps at SS over 224 endpoints (worst from port 0's link synchronizer to the retire block's group
-  select), hold by 4.4 ps at FF at one stream input register, and the slew limit at three APB port
-  pins: the input buffer of `apb_pwdata[12]` at 387.5 ps at SS behind the 125 um from its south pin to
-  the band's rows, and the output buffers of `apb_prdata[16]` and `apb_prdata[19]` at 330 ps.
-  It also misses clock-pin slew at TT (63.1 ps at 7 pins on the leaves that drive the queue
-  SRAMs' clocks) and port skew at one register by 0.5 ps, and synthesis merged the port reset
-  synchronizer into the core's, so the crossing entry that names it matches nothing. The repair round that would have taken setup to +5.3 ps and mended the hold endpoint
-  and the output buffers did not finish its route (DRT-1231), so the GDS is the detailed route itself.
+- The top is not signed off. Run 33, its layout with the RTL of issue 27, misses setup by 44.4 ps at SS
+  over 1,410 endpoints (worst from port 2's ordered FIFO valid to its UIO FIFO data), hold by 10.2 ps at
+  FF at 30 endpoints, the slew limit at 47 pins (most on one net of the timeout block's tag bits), and
+  clock-pin slew at TT (81.8 ps at 5 pins of port 1's posted queue). Global routing kept a 20 ps setup
+  margin but ended at +5.7 ps, and the extraction read 50.1 ps worse. The repair round, which mends
+  such misses on the extraction, ran with no round, since its incremental route stopped on DRT-1231 in
+  runs 23, 26 and 32 and a retry takes about 45 minutes an attempt. Which of the 47 pins are APB port
+  pins, as in run 32, was not read.
+- The bank's sign-off (run 30) predates the change of three top files that its bench compiles, so the
+  top's `levels` check fails until the bank's sign-off runs again (1 h 48 min); the bank's RTL, layout
+  and views are unchanged.
 - `make signoff` has not been run from a clean checkout in one command. From global routing to GDS the
   top took over ten hours at 12 threads in runs 25 and 26 (global routing 77 minutes, detailed routing
   1 h 26 min, the ECO stage 1 h 57 min, the repair stage 5 h 24 min), and 3 h 13 min in run 32 without
