@@ -121,3 +121,27 @@ pending row now names this.
    :width: 600
 
 The routed top of this run (``6_final.gds``, drawn by ``flow/scripts/layout_image.py``).
+
+Own checks
+----------
+
+.. code-block:: text
+
+   PASS SLVT 9.8% (10398 of 106061 cells), at most 32%
+   PASS channel u_bank0 to u_bank1: 10.08 um, at most 12 um
+   PASS channel u_bank2 to u_bank3: 10.08 um, at most 12 um
+   PASS die 274.104 x 356.400 um, height over width 1.3002, target 1.3 within 0.01
+   PASS clock insertion: 447.0 ps, at most 595 ps      (SS)
+   PASS clock skew: 74.6 ps, at most 100 ps            (SS)
+   PASS clock insertion: 290.2 ps, at most 595 ps      (FF)
+   PASS clock skew: 60.1 ps, at most 100 ps            (FF)
+   FAIL flat setup func slow: worst slack -44.4 ps
+   PASS flat hold func slow: worst slack 21.9 ps
+   PASS flat setup shift slow: worst slack 442.1 ps
+   PASS flat hold shift slow: worst slack 21.9 ps
+   PASS flat setup func fast: worst slack 184.4 ps
+   FAIL flat hold func fast: worst slack -10.2 ps
+
+The clock-tree check passes at both corners for the first time since the mended RTL. The scan
+check's simulation of the 24 chains on the signed netlists had not ended when this record was
+written, and the flat timing of shift mode at FF neither.

@@ -58,9 +58,9 @@ the `levels` check fails since the bank's run 30 sign-off predates three files t
 | cells, `ctu_top` at synthesis | 16,000 (28,000 after the plan review) | 72,831; 66,690 without buffers and ties, over the size limit of 48,000; 72,941 with the mended RTL; 98,671 (89,544 without buffers and ties) with the RTL of issue 27 | runs 04, 15, 17, 29, 31, 33 |
 | bank sign-off | `SIGNOFF PASS` | with the mended RTL in the grown outline, pass (setup +6.6 ps at SS, hold +4.9 ps at FF, IR drop 0.65%, no pin over the slew limit, run 30); in the old outline, pass (setup +1.3 ps, hold +5.1 ps, IR drop 0.48%, run 28); before the mends, pass at commit 05a2ffe (run 11) and with the RTL of the second review (runs 14, 16 to 18, 24) | runs 30; 28; 11, 14, 16 to 18, 24 |
 | bank utilization | 53% | 51.8% after placement and 54.2% routed in the grown outline (`make check-utilization` passes); 55.6% and 58.1% in the old outline with the mended RTL; 53.4% (05a2ffe) and 53% (after the second review) before the mends | runs 30; 28; 02, 14 |
-| SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 17.0% routed with the mended RTL (run 30); top 8.6% routed before the mends, 7.7% with them (`make check-slvt-ctu_top`) | runs 03, 20, 30, 32 |
+| SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 17.0% routed with the mended RTL (run 30); top 8.6% routed before the mends, 7.7% with them, 9.8% with the RTL of issue 27 (`make check-slvt-ctu_top`) | runs 03, 20, 30, 32, 33 |
 | bank insertion delay, SS | 280 ps budget | 168 to 200 ps extracted (05a2ffe); 186.5 to 213.4 ps (mean 198.5) from an ideal edge at the pin, extracted, in the views of the second review's bank; 187.6 to 215.8 ps (mean 201.2) with the mended RTL in the grown outline | runs 10, 24, 30 |
-| top insertion and skew | 595 ps and 100 ps across both levels | with the mended RTL, extracted: 432.8 ps with a skew of 100.3 ps at SS, 280.4 ps and 73.4 ps at FF (`make check-clock-tree` fails by 0.3 ps); before the mends, 481.5 ps and 102.9 ps at SS with the check of that time, which counted the SDC's clock driver into every bank register | runs 32; 21, 22 |
+| top insertion and skew | 595 ps and 100 ps across both levels | with the RTL of issue 27, extracted: 447.0 ps with a skew of 74.6 ps at SS, 290.2 ps and 60.1 ps at FF (`make check-clock-tree` passes); with the mended RTL, 432.8 ps and 100.3 ps at SS (failed by 0.3 ps); before the mends, 481.5 ps and 102.9 ps at SS with the check of that time, which counted the SDC's clock driver into every bank register | runs 33; 32; 21, 22 |
 | top sign-off | `SIGNOFF PASS` | with the RTL of issue 27, run 33: `SIGNOFF FAIL`, setup -44.4 ps at 1,410 endpoints (SS), hold -10.2 ps at 30 (FF), 47 pins over the slew limit, clock-pin slew 81.8 ps at TT and the `levels` check; DRC, LVS, IR drop (1.02%), equivalence, gate-level simulation, crossings and port skew pass. With the mended RTL, run 32: `SIGNOFF FAIL`, setup -31.7 ps at 224 endpoints (SS), hold -4.4 ps at 1 (FF), 3 pins over the slew limit, clock-pin slew 63.1 ps at TT, port skew 47.6 ps and the reset crossing; DRC, LVS, IR drop (0.85%), equivalence and gate-level simulation pass. On the RTL before the mends, run 22: `SIGNOFF FAIL`, setup -11.5 ps at 24 endpoints, hold -11.0 ps at 49 (FF), 27 pins over the slew limit and port clock skew 49.0 against 47.2 ps | runs 33; 32; 20 to 22 |
 | lookup latency, every bank | at most 7 cycles | 7 at banks 0 to 3 | bench `test=workload` |
 | throughput, four egress streams | 4.0 headers a cycle | 3.63 (miss) | bench `test=workload` |
@@ -91,9 +91,6 @@ the `levels` check fails since the bank's run 30 sign-off predates three files t
   30), and the top's sign-off 54 minutes at 12 jobs (run 32), so the rebuild has run in stages, each
   from the stamps of the last. The ECO stage (`flow/scripts/eco.tcl`) ran in the chain up to commit
   c8a903a and still runs alone as `make flow-ctu_top-eco`.
-- Clock skew across both levels reads 100.3 ps at SS against 100 on run 32 (`make check-clock-tree`:
-  insertion 432.8 ps, the top's own registers from 332.6 ps, the banks' from 349.9 ps), and 73.4 ps at
-  FF. The ECO stage, which held every register within 95 ps of the latest sink, is out of the chain.
 - At global routing, hold repair takes most of the top's stage: about 4,400 iterations, one an endpoint
   and pass, each updating the global-route parasitics, 35 minutes in run 25 with the delay cells and
   about 100 in run 24 with `BUFx2` alone. The worst endpoints are the stream input registers, whose
