@@ -142,6 +142,6 @@ Own checks
    PASS flat setup func fast: worst slack 184.4 ps
    FAIL flat hold func fast: worst slack -10.2 ps
 
-The clock-tree check passes at both corners for the first time since the mended RTL. The scan
-check's simulation of the 24 chains on the signed netlists had not ended when this record was
-written, and the flat timing of shift mode at FF neither.
+The clock-tree check passes at both corners for the first time since the mended RTL. The scan check
+shifted all 24 chains on the signed netlists (``scan_shift ctu_top: 24 chains, 49615 scan flops, all
+passed``). The flat timing of shift mode at FF had not ended when this record was written.
