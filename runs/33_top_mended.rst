@@ -141,7 +141,10 @@ Own checks
    PASS flat hold shift slow: worst slack 21.9 ps
    PASS flat setup func fast: worst slack 184.4 ps
    FAIL flat hold func fast: worst slack -10.2 ps
+   PASS flat setup shift fast: worst slack 627.1 ps
+   PASS flat hold shift fast: worst slack 3.9 ps
 
 The clock-tree check passes at both corners for the first time since the mended RTL. The scan check
 shifted all 24 chains on the signed netlists (``scan_shift ctu_top: 24 chains, 49615 scan flops, all
-passed``). The flat timing of shift mode at FF had not ended when this record was written.
+passed``). Flat hold in shift mode at FF reads +3.9 ps, where sign-off's hold row reads -10.2 ps in
+shift as in func; the difference was not traced.
