@@ -68,9 +68,9 @@ module ctu_allocator (
   logic            uio_offered;
 
   // a UIO head that needs a tag sits out the flexible choice while no bank offered UIO tags in the last cycle, and the
-  // flexible pointer passes one that lost while pass 1 held every offering bank, so that it does not hold back the
-  // posted release or the refused ordered request behind it. the register keeps the bank pins off the choice, and
-  // pass 2 still checks the uio_ready of the bank that it gives.
+  // flexible pointer passes one that lost pass 2 for any reason, so that it does not hold back the posted release or
+  // the refused ordered request behind it. the register keeps the bank pins off the choice, and pass 2 still checks
+  // the uio_ready of the bank that it gives.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       uio_offered <= 1'b0;
@@ -136,10 +136,8 @@ module ctu_allocator (
   logic [3:0][1:0] port_rank;
   logic [3:0][1:0] bank_rank;
   logic [3:0]      flex_won;
-  logic            uio_blocked;
 
   assign flex_request = flex_offer & ~fixed_offer;
-  assign uio_blocked = (uio_ready & ~bank_busy) == 4'd0;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -195,7 +193,7 @@ module ctu_allocator (
         end
         if (flex_won[p]) begin
           flex_pointer[p] <= flex_select[p][2] ? 2'd0 : encode({1'b0, flex_select[p]}) + 2'd1;
-        end else if (flex_request[p] && flex_uio[p] && uio_blocked) begin
+        end else if (flex_request[p] && flex_uio[p]) begin
           flex_pointer[p] <= 2'd1;
         end
       end

@@ -683,6 +683,7 @@ module ctu_top (
   ctu_timeout u_timeout (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .egress_ready  (egr_ready),
     .exp_valid     (exp_valid),
     .exp_class     (exp_class),
     .exp_index     (exp_index),
