@@ -54,7 +54,7 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=ordering +then=posted_behind_uio,posted_behind_busy_uio +seed=2",
+      "+test=ordering +then=posted_behind_uio,posted_behind_busy_uio,posted_behind_outranked_uio +seed=2",
       "+test=linkdown +then=fence_order +seed=3",
       "+test=timeout +then=late_completion,expiry_starvation +seed=4",
       "+test=ecc +then=ecc_fence +seed=5",

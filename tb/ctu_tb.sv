@@ -15,6 +15,11 @@ module ctu_tb;
   // the same while the one bank with UIO tags is taken in pass 1 in every cycle, twice the 30 cycles that they
   // take without the UIO read
   localparam int BUSY_RELEASE_BOUND = 60;
+  // the same while that bank is free in pass 1 but other ports' posted releases rank ahead of the UIO read in pass 2.
+  // The port takes a posted write every two cycles and each leaves 12 cycles after it is taken, so without the UIO
+  // read the sixth leaves about 25 cycles after the burst and the ordered read a cycle later, and the bound is again
+  // twice 30.
+  localparam int OUTRANKED_RELEASE_BOUND = 60;
   // cycles from allocation to the end of an unanswered request at TIMEOUT 200, three periods and queueing.
   // The specification allows 85,900 here, but this workload reports about one tag in four cycles, and the
   // bound holds it to that rate.
@@ -3010,21 +3015,102 @@ module ctu_tb;
     check_counters("posted writes behind a UIO read that waits for a tag");
   endtask
 
+  // The other three ports hold UIO reads until no bank keeps four free UIO tags. One bank, never the one avoided,
+  // then answers their reads until none of them waits and eight more, so that it alone offers UIO tags. Reads that
+  // the port already holds count among the tags in use.
+  task automatic uio_bank_alone(input int port, input int avoid, ref ctu_request fill[$], output int bank,
+                                input string what);
+    int fillers[$];
+    ctu_request in_bank[$];
+    int per_bank [4];
+    int first_bank;
+    int released = 0;
+    int waiting;
+    for (int q = 0; q < 4; q++)
+      if (q != port)
+        fillers.push_back(q);
+
+    // the other three ports hold UIO reads until no bank keeps four free UIO tags
+    for (int i = 0; i < 3 * 360; i++) begin
+      ctu_request read = send(fillers[i % 3], KIND_UIO_READ, ANSWER_HOLD);
+      read.header[105:96] = 10'd128;
+      read.carries_data = 0;
+      fill.push_back(read);
+    end
+    wait_allocation_stops(fill, {what, ": UIO tags taken by three ports"});
+    for (int b = 0; b < 4; b++)
+      per_bank[b] = 0;
+    foreach (fill[i])
+      if (fill[i].state == REQUEST_ISSUED)
+        per_bank[fill[i].tag[9:8]]++;
+    for (int b = 0; b < 4; b++) begin
+      if (per_bank[b] < 253)
+        model.fail($sformatf("%s: allocation stopped with %0d UIO tags of bank %0d in use", what, per_bank[b], b));
+    end
+
+    // the bank that holds most, one of them at random
+    first_bank = random.range(0, 3);
+    bank = -1;
+    for (int k = 0; k < 4; k++) begin
+      int b = (first_bank + k) % 4;
+      if (b != avoid && (bank < 0 || per_bank[b] > per_bank[bank]))
+        bank = b;
+    end
+    aim_ordered(port, bank);
+
+    // that bank answers reads until none of the three ports waits for a tag, then eight more
+    foreach (fill[i])
+      if (fill[i].state == REQUEST_ISSUED && fill[i].tag[9:8] == 2'(bank) && fill[i].port != port)
+        in_bank.push_back(fill[i]);
+    for (int round = 0; round < 16; round++) begin
+      waiting = 0;
+      foreach (fill[i])
+        if (fill[i].state < REQUEST_ISSUED)
+          waiting++;
+      if (waiting == 0)
+        break;
+      repeat (waiting) begin
+        fabric.release_held(in_bank[released], 0);
+        released++;
+      end
+      wait_allocation_stops(fill, $sformatf("%s: UIO reads moved into bank %0d", what, bank));
+    end
+    repeat (8) begin
+      fabric.release_held(in_bank[released], 0);
+      released++;
+    end
+    for (int i = 0; i < released; i++)
+      wait_ended(in_bank[i], END_COMPLETION, 300, $sformatf("%s: UIO reads answered in bank %0d", what, bank));
+    cycles(20);
+    for (int b = 0; b < 4; b++)
+      per_bank[b] = 0;
+    waiting = 0;
+    foreach (fill[i]) begin
+      if (fill[i].state == REQUEST_ISSUED)
+        per_bank[fill[i].tag[9:8]]++;
+      if (fill[i].state < REQUEST_ISSUED)
+        waiting++;
+    end
+    $display("%s: bank %0d holds %0d UIO reads, the others %0d %0d %0d, %0d waiting; port %0d sends", what, bank,
+             per_bank[bank], per_bank[(bank + 1) % 4], per_bank[(bank + 2) % 4], per_bank[(bank + 3) % 4], waiting, port);
+    if (waiting > 0)
+      model.fail($sformatf("%s: %0d UIO reads of three ports still wait for a tag", what, waiting));
+    for (int b = 0; b < 4; b++) begin
+      if (b != bank && per_bank[b] < 253)
+        model.fail($sformatf("%s: bank %0d has %0d UIO tags in use, so it still offers them", what, b, per_bank[b]));
+    end
+  endtask
+
   // posted writes and an ordered read pass a UIO read that waits for the one bank with UIO tags, while that
   // bank is taken in pass 1 in every cycle by completions that are not the last
   task automatic test_posted_behind_busy_uio();
     int port = random.range(0, 3);
     int fillers[$];
     ctu_request fill[$];
-    ctu_request in_bank[$];
     ctu_request targets [4][$];
     int pieces [4][$];
     int next [4];
-    int per_bank [4];
-    int first_bank;
     int bank;
-    int released = 0;
-    int waiting;
     ctu_request uio;
     ctu_request posted[$];
     ctu_request ordered;
@@ -3039,74 +3125,7 @@ module ctu_tb;
       if (q != port)
         fillers.push_back(q);
 
-    // the other three ports hold UIO reads until no bank keeps four free UIO tags
-    for (int i = 0; i < 3 * 360; i++) begin
-      ctu_request read = send(fillers[i % 3], KIND_UIO_READ, ANSWER_HOLD);
-      read.header[105:96] = 10'd128;
-      read.carries_data = 0;
-      fill.push_back(read);
-    end
-    wait_allocation_stops(fill, "UIO tags taken by three ports");
-    for (int b = 0; b < 4; b++)
-      per_bank[b] = 0;
-    foreach (fill[i])
-      if (fill[i].state == REQUEST_ISSUED)
-        per_bank[fill[i].tag[9:8]]++;
-    for (int b = 0; b < 4; b++) begin
-      if (per_bank[b] < 253)
-        model.fail($sformatf("busy UIO bank: allocation stopped with %0d UIO tags of bank %0d in use", per_bank[b], b));
-    end
-
-    // the bank that holds most, one of them at random
-    first_bank = random.range(0, 3);
-    bank = first_bank;
-    for (int k = 1; k < 4; k++) begin
-      if (per_bank[(first_bank + k) % 4] > per_bank[bank])
-        bank = (first_bank + k) % 4;
-    end
-    aim_ordered(port, bank);
-
-    // the busy bank answers reads until none of the three ports waits for a tag, then eight more
-    foreach (fill[i])
-      if (fill[i].state == REQUEST_ISSUED && fill[i].tag[9:8] == 2'(bank))
-        in_bank.push_back(fill[i]);
-    for (int round = 0; round < 16; round++) begin
-      waiting = 0;
-      foreach (fill[i])
-        if (fill[i].state < REQUEST_ISSUED)
-          waiting++;
-      if (waiting == 0)
-        break;
-      repeat (waiting) begin
-        fabric.release_held(in_bank[released], 0);
-        released++;
-      end
-      wait_allocation_stops(fill, "UIO reads moved into the busy bank");
-    end
-    repeat (8) begin
-      fabric.release_held(in_bank[released], 0);
-      released++;
-    end
-    for (int i = 0; i < released; i++)
-      wait_ended(in_bank[i], END_COMPLETION, 300, "UIO reads answered in the busy bank");
-    cycles(20);
-    for (int b = 0; b < 4; b++)
-      per_bank[b] = 0;
-    waiting = 0;
-    foreach (fill[i]) begin
-      if (fill[i].state == REQUEST_ISSUED)
-        per_bank[fill[i].tag[9:8]]++;
-      if (fill[i].state < REQUEST_ISSUED)
-        waiting++;
-    end
-    $display("busy UIO bank: bank %0d holds %0d UIO reads, the others %0d %0d %0d, %0d waiting; port %0d sends", bank,
-             per_bank[bank], per_bank[(bank + 1) % 4], per_bank[(bank + 2) % 4], per_bank[(bank + 3) % 4], waiting, port);
-    if (waiting > 0)
-      model.fail($sformatf("busy UIO bank: %0d UIO reads of three ports still wait for a tag", waiting));
-    for (int b = 0; b < 4; b++) begin
-      if (b != bank && per_bank[b] < 253)
-        model.fail($sformatf("busy UIO bank: bank %0d has %0d UIO tags in use, so it still offers them", b, per_bank[b]));
-    end
+    uio_bank_alone(port, -1, fill, bank, "busy UIO bank");
 
     // completions of one double word for the held reads in the busy bank, none of them the last
     foreach (fill[i]) begin
@@ -3188,6 +3207,128 @@ module ctu_tb;
     wait_ended(ordered, END_COMPLETION, 500, "ordered read behind a UIO read that waited for the busy bank");
     drain(2000, "posted writes behind a UIO read that waits for a busy bank");
     check_counters("posted writes behind a UIO read that waits for a busy bank");
+  endtask
+
+  // Posted writes and an ordered read pass a UIO read that waits for the one bank with UIO tags, while that bank is
+  // free in pass 1 and the other ports' posted releases rank ahead of the UIO read in pass 2. The port's completions
+  // win every other cycle, so it offers its flexible item in alternate cycles, and the other ports release a posted
+  // write every two cycles. Whether one of them ranks ahead of the port in each of its turns depends on the phase of
+  // the pass-2 port rotation, which the ports do not show, so four rounds start the other ports' writes and the
+  // port's requests in each pair of cycle parities.
+  task automatic test_posted_behind_outranked_uio();
+    int port = random.range(0, 3);
+    int fillers[$];
+    ctu_request fill[$];
+    ctu_request target;
+    int pieces = 0;
+    int bank;
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    for (int q = 0; q < 4; q++)
+      if (q != port)
+        fillers.push_back(q);
+
+    // long reads of the port, one of them answered a double word at a time
+    for (int i = 0; i < 8; i++) begin
+      ctu_request read = send(port, KIND_UIO_READ, ANSWER_HOLD);
+      read.header[105:96] = 10'd1023;
+      read.carries_data = 0;
+      fill.push_back(read);
+    end
+    foreach (fill[i])
+      wait_state(fill[i], REQUEST_ISSUED, 300, "outranked UIO read: reads of the port");
+    target = fill[0];
+    fabric.forget_request(target);
+    uio_bank_alone(port, target.tag[9:8], fill, bank, "outranked UIO read");
+
+    for (int round = 0; round < 4; round++) begin
+      ctu_request uio;
+      ctu_request posted[$];
+      ctu_request ordered;
+      int start = -1;
+      int left_before = 0;
+      int left_during = 0;
+      int last_posted = 0;
+      bit done = 0;
+      aim_ordered(port, bank);
+      while (cycle % 2 != round / 2)
+        @(posedge clk);
+
+      // posted writes of the other ports, and completions of one double word that are not the last
+      foreach (fillers[k])
+        traffic(fillers[k], 1, 0, 0, 0);
+      for (int step = 0; !done && (start < 0 || cycle - start <= OUTRANKED_RELEASE_BOUND); step++) begin
+        while (fabric.ready[port].size() < 4) begin
+          fabric.ready[port].push_back(model.make_completion(port, target.tag, target, 1, 4 * (1023 - pieces), 0));
+          pieces++;
+        end
+
+        // a burst from a port with no UIO write outstanding
+        if (step == 60 + round % 2) begin
+          uio = send(port, KIND_UIO_READ);
+          uio.carries_data = 0;
+          for (int i = 0; i < 6; i++)
+            posted.push_back(send(port, KIND_POSTED));
+          ordered = send(port, KIND_ORDERED);
+          start = cycle;
+          foreach (fillers[k])
+            left_before += model.count_left[fillers[k]];
+        end
+        @(posedge clk);
+        if (start >= 0) begin
+          done = ordered.state >= REQUEST_ISSUED;
+          foreach (posted[i])
+            done &= posted[i].state == REQUEST_ENDED;
+        end
+      end
+
+      foreach (fillers[k])
+        left_during += model.count_left[fillers[k]];
+      left_during -= left_before;
+      foreach (posted[i]) begin
+        if (posted[i].state != REQUEST_ENDED)
+          model.fail($sformatf("outranked UIO read, round %0d: %s accepted in cycle %0d still queued %0d cycles after port %0d sent it, behind %s that waits for bank %0d while the other ports' posted writes take it",
+                               round, posted[i].describe(), posted[i].accept_cycle, cycle - start, port, uio.describe(),
+                               bank));
+        else if (posted[i].end_cycle > last_posted)
+          last_posted = posted[i].end_cycle;
+      end
+      if (ordered.state < REQUEST_ISSUED)
+        model.fail($sformatf("outranked UIO read, round %0d: %s accepted in cycle %0d not issued %0d cycles after port %0d sent it, behind %s that waits for bank %0d while the other ports' posted writes take it",
+                             round, ordered.describe(), ordered.accept_cycle, cycle - start, port, uio.describe(), bank));
+      else
+        $display("outranked UIO read, round %0d: the last posted write left %0d cycles and %s %0d cycles after port %0d sent them, while %s was %s",
+                 round, last_posted - start, ordered.describe(), ordered.issue_cycle - start, port, uio.describe(),
+                 uio.state.name());
+
+      // the other ports keep at least 1.2 of their 1.5 posted writes a cycle
+      $display("outranked UIO read, round %0d: %0d posted writes of the other ports left in %0d cycles", round,
+               left_during, cycle - start);
+      if (5 * left_during < 6 * (cycle - start))
+        model.fail($sformatf("outranked UIO read, round %0d: only %0d posted writes of the other ports left in %0d cycles while port %0d's requests passed",
+                             round, left_during, cycle - start, port));
+
+      // the other ports stop, and the port's requests leave
+      traffic_stop();
+      wait_ended(uio, END_COMPLETION, 500, "outranked UIO read, once the other ports stop");
+      foreach (posted[i])
+        wait_ended(posted[i], END_LEFT, 500, "posted writes behind an outranked UIO read, once the other ports stop");
+      wait_ended(ordered, END_COMPLETION, 500, "ordered read behind an outranked UIO read, once the other ports stop");
+      foreach (fillers[k]) begin
+        int q = fillers[k];
+        while (request_queue[q].size() > 0 || presenting_request[q] || model.posted_queue[q].size() > 0)
+          @(posedge clk);
+      end
+      cycles(20);
+    end
+
+    // the last piece of the port's read, then the rest answered
+    fabric.ready[port].push_back(model.make_completion(port, target.tag, target, 1023 - pieces, 4 * (1023 - pieces), 0));
+    fabric.release_all(1, 30);
+    foreach (fill[i])
+      wait_ended(fill[i], END_COMPLETION, 3000, "UIO reads once the outranked UIO read has passed");
+    drain(2000, "posted writes behind an outranked UIO read");
+    check_counters("posted writes behind an outranked UIO read");
   endtask
 
   // rst_n alone, long enough after the configuration that it counts as a reset of the core alone
@@ -3950,7 +4091,7 @@ module ctu_tb;
       "fence_end_traffic", "posted_behind_uio", "reset_outputs": return 60000.0;
       "stale_completion", "ecc_inject_twice": return 60000.0;
       "expiry_starvation": return 80000.0;
-      "posted_behind_busy_uio", "expiry_stalled_port": return 60000.0;
+      "posted_behind_busy_uio", "posted_behind_outranked_uio", "expiry_stalled_port": return 60000.0;
       "expiry_scan_wrap": return 30000.0;
       default: return 60000.0;
     endcase
@@ -4030,6 +4171,7 @@ module ctu_tb;
       "fence_end_traffic": test_fence_end_traffic();
       "posted_behind_uio": test_posted_behind_uio();
       "posted_behind_busy_uio": test_posted_behind_busy_uio();
+      "posted_behind_outranked_uio": test_posted_behind_outranked_uio();
       "stale_completion": test_stale_completion();
       "expiry_starvation": test_expiry_starvation();
       "timeout_fairness": test_timeout_fairness();
