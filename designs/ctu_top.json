@@ -71,7 +71,7 @@
       "+test=ecc +then=ecc_fence +seed=5",
       "+test=unexpected +then=split_uio,timeout_fairness,expiry_report_once,expiry_round_robin,expiry_report_range +seed=6",
       "+test=window +then=uio_write_fence +seed=7",
-      "+test=backpressure +then=uio_exhausted,expiry_stalled_port +seed=8",
+      "+test=backpressure +then=uio_exhausted,expiry_stalled_port,expiry_sustained +seed=8",
       "+test=reset_core +then=stale_completion +seed=9",
       "+test=reset_apb +then=reset_outputs,expiry_scan_wrap +seed=10",
       "+test=reset_both +then=ecc_inject_twice,ecc_inject_traffic +seed=11",

@@ -4051,6 +4051,127 @@ module ctu_tb;
     check_counters("expiry scan wrap");
   endtask
 
+  // entries of an ascending list below a value
+  function automatic int count_below(ref int list[$], input int value);
+    int low = 0;
+    int high = list.size();
+    while (low < high) begin
+      int middle = (low + high) / 2;
+      if (list[middle] < value)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return low;
+  endfunction
+
+  // One port sends UIO reads back to back that the fabric never answers, at a TIMEOUT of a few cycles, so every
+  // bank holds expired tags all the time and its reports come faster than the port's fixed-target turns take
+  // them. Every port is ready and none is fenced, so each read must end within three periods and the queueing
+  // bound, and behind no more reports of its bank than the specification allows.
+  task automatic test_expiry_sustained();
+    int period = random.range(2, 8);
+    int port = random.range(0, 3);
+    int length = 10000;
+    int bound;
+    int passing_bound;
+    int started;
+    ctu_request reads[$];
+    int leaving [4][$];
+    ctu_request worst_open = null;
+    ctu_request worst_passed = null;
+    int worst_passing = 0;
+    int over = 0;
+    int worst_over_cycle = 0;
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    for (int p = 0; p < 4; p++)
+      egress_mode[p] = 0;
+    set_timeout(period);
+    bound = 3 * period + 85300;
+
+    // A tag has surely expired three periods after its issue. Another error completion of its bank that leaves
+    // between then and the tag's own comes from one of the 511 reports that the tag may wait behind, from a
+    // report in the 250 cycles before then, or from a report after the tag's own, whose error completion leaves
+    // at most 250 cycles later. The last two kinds leave within 249 cycles of either point, one a cycle on egress.
+    passing_bound = 511 + 2 * 249;
+
+    started = cycle;
+    while (cycle - started < length) begin
+      while (request_queue[port].size() < 2) begin
+        ctu_request request = send(port, KIND_UIO_READ, ANSWER_NEVER);
+        request.carries_data = 0;
+        reads.push_back(request);
+      end
+      @(posedge clk);
+    end
+
+    // the rest end once the traffic stops
+    request_queue[port].delete();
+    while (presenting_request[port])
+      @(posedge clk);
+    foreach (reads[i])
+      if (reads[i].state != REQUEST_NEW)
+        wait_ended(reads[i], END_ERROR, bound, "expiry after sustained expiry on one port");
+
+    // the error completions of each bank in leaving order
+    foreach (reads[i])
+      if (reads[i].state == REQUEST_ENDED && reads[i].end_kind == END_ERROR)
+        leaving[reads[i].tag[9:8]].push_back(reads[i].end_cycle);
+    for (int b = 0; b < 4; b++)
+      leaving[b].sort();
+
+    for (int b = 0; b < 4; b++) begin
+      int order[$] = leaving[b];
+      foreach (reads[i]) begin
+        ctu_request read = reads[i];
+        int expired = read.issue_cycle + 3 * period;
+        int passing;
+        if (read.state != REQUEST_ENDED || read.end_kind != END_ERROR || read.tag[9:8] != 2'(b))
+          continue;
+        if (worst_open == null || read.end_cycle - read.issue_cycle > worst_open.end_cycle - worst_open.issue_cycle)
+          worst_open = read;
+        if (read.end_cycle <= expired)
+          continue;
+        passing = count_below(order, read.end_cycle) - count_below(order, expired + 1);
+        if (passing > passing_bound)
+          over++;
+        if (passing > worst_passing) begin
+          worst_passing = passing;
+          worst_passed = read;
+          worst_over_cycle = order[count_below(order, expired + 1) + passing_bound];
+        end
+      end
+    end
+
+    $display("expiry sustained: port %0d, TIMEOUT %0d, %0d UIO reads in %0d cycles of traffic, %0d error completions a bank %0d %0d %0d %0d",
+             port, period, reads.size(), length, model.count_generated_timeout, leaving[0].size(), leaving[1].size(),
+             leaving[2].size(), leaving[3].size());
+    if (worst_open != null)
+      $display("expiry sustained: longest open %s on tag %h, %0d cycles from issue in cycle %0d, bound %0d",
+               worst_open.describe(), worst_open.tag, worst_open.end_cycle - worst_open.issue_cycle,
+               worst_open.issue_cycle, bound);
+    if (worst_passed != null)
+      $display("expiry sustained: at most %0d error completions of other tags of a bank passed a surely expired tag, bound %0d",
+               worst_passing, passing_bound);
+    if (worst_open != null && worst_open.end_cycle - worst_open.issue_cycle > bound)
+      model.fail($sformatf("expiry sustained: %s on tag %h issued in cycle %0d ended in cycle %0d, %0d cycles later, above three periods and queueing (%0d) at TIMEOUT %0d",
+                           worst_open.describe(), worst_open.tag, worst_open.issue_cycle, worst_open.end_cycle,
+                           worst_open.end_cycle - worst_open.issue_cycle, bound, period));
+    if (over > 0)
+      model.fail($sformatf("expiry sustained: %s on tag %h (bank %0d, UIO index %h) issued in cycle %0d had surely expired by cycle %0d, and %0d error completions of other tags of its bank left after that and before its own in cycle %0d, above %0d from cycle %0d on; %0d reads over the bound at TIMEOUT %0d",
+                           worst_passed.describe(), worst_passed.tag, worst_passed.tag[9:8], worst_passed.tag[7:0],
+                           worst_passed.issue_cycle, worst_passed.issue_cycle + 3 * period, worst_passing,
+                           worst_passed.end_cycle, passing_bound, worst_over_cycle, over, period));
+
+    drain(2000, "expiry sustained");
+    #(CONFIG_DELAY + 20.0);
+    apb_expect(ADDRESS_TIMEOUTS, model.count_generated_timeout > 32'hFFFF ? 32'hFFFF : model.count_generated_timeout,
+               "TIMEOUTS after sustained expiry on one port");
+    set_timeout(0);
+    check_counters("expiry sustained");
+  endtask
+
   // ECC_INJECT writes for bank 0 arrive among allocations in most of its cycles, and each arms one injection
   task automatic test_ecc_inject_traffic();
     int writes = 12;
@@ -4093,6 +4214,7 @@ module ctu_tb;
       "expiry_starvation": return 80000.0;
       "posted_behind_busy_uio", "posted_behind_outranked_uio", "expiry_stalled_port": return 60000.0;
       "expiry_scan_wrap": return 30000.0;
+      "expiry_sustained": return 30000.0;
       default: return 60000.0;
     endcase
   endfunction
@@ -4182,6 +4304,7 @@ module ctu_tb;
       "expiry_report_range": test_expiry_report_range();
       "expiry_stalled_port": test_expiry_stalled_port();
       "expiry_scan_wrap": test_expiry_scan_wrap();
+      "expiry_sustained": test_expiry_sustained();
       "ecc_inject_traffic": test_ecc_inject_traffic();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
