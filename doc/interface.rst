@@ -364,16 +364,21 @@ Timeouts
 has a 2-bit age that is cleared when the tag is allocated and counts ticks up to 3. A tag whose age is 3
 has expired: the bank reports it once, and the unit issues a generated error completion for it and frees
 it, so a request with no completion ends between two and three periods after its allocation, plus
-queueing. While its port's egress is ready and no port is fenced, its bank reports it within 166 cycles
-of the previous report or of its expiry, after at most 511 other expired tags of that bank, and its error
-completion leaves at most 250 cycles after the report, so the queueing is at most 85,300 cycles whatever
-the egress of the other ports does. The error completion acts only while the tag's age is still 3, so a tag that was freed and
-allocated again in the meantime is left alone. ``TIMEOUTS`` counts the error completions that acted, also
-one that an uncorrectable error drops. While a port is fenced its ordered tags are answered by the
-containment walk in ring order, and timeout items for them are dropped. The fence begins at the third or
-fourth rising ``clk`` edge after ``link_up[P]`` falls, once the fall has passed its synchronizer. A timeout
-error completion granted before then belongs to no fence, so it can leave ahead of the walk's errors for
-older tags of the same port.
+queueing. While its port's egress is ready, no port is fenced and no report of its port is kept, its bank
+reports it within 166 cycles of the previous report or of its expiry, after at most 511 other expired
+tags of that bank, and its error completion leaves at most 250 cycles after the report, so the queueing
+is at most 85,300 cycles whatever the egress of the other ports does. A report is kept only while its
+port's queue of two ``TIMEOUT`` items is full and ``egrP_ready`` was low in the previous cycle, so a port
+whose egress stays ready never has kept reports. Kept reports go back to their ports' queues in round
+robin over the tags of their bank, passing over ports that are still stalled, and a report of a port that
+arrives while one of its kept reports goes back is kept too, so every kept report leaves once its port's
+egress stays ready. The error completion acts only while the tag's age is still 3, so a tag that was
+freed and allocated again in the meantime is left alone. ``TIMEOUTS`` counts the error completions that
+acted, also one that an uncorrectable error drops. While a port is fenced its ordered tags are answered
+by the containment walk in ring order, and timeout items for them are dropped. The fence begins at the
+third or fourth rising ``clk`` edge after ``link_up[P]`` falls, once the fall has passed its
+synchronizer. A timeout error completion granted before then belongs to no fence, so it can leave ahead
+of the walk's errors for older tags of the same port.
 
 A generated error completion frees its tag at once and advances its generation, so a completion that the
 fabric returns later for the same request is dropped and counted, and the tag's next owner is left alone.

@@ -97,17 +97,18 @@ posted write accepted after it always waits for it.
 
 Allocation runs in stage 2 in two passes. In each cycle a port offers one fixed-target item (completion
 head, ordered head, ``ERROR``, ``TIMEOUT`` or ``SWEEP``) and one flexible item (UIO head, posted release
-or a generated error completion), each chosen among its sources by round robin. Pass 1 grants fixed-target
-items by round robin at each bank, and a bank's pointer stops at a port that withholds its item for that
-bank rather than passing it, because a port that offers only in every other cycle could otherwise meet
-the pointer only in the cycles in which it withholds. Pass 2 gives each port that made no pass-1 request
-a free bank for its flexible item. A UIO request needs a bank that reports at least four free UIO tags,
-because up to three allocations can be in flight toward its free list. A UIO head sits out its port's
-flexible choice while no bank offered UIO tags in the previous cycle, and a UIO head that loses pass 2
-while pass 1 holds every bank that offers UIO tags passes the port's turn to the posted release and the
-ordered request behind it, so that it holds back neither. A port whose flexible item lost in the
-previous cycle, or whose fixed-target item won, withholds its fixed-target item from pass 1, so neither
-kind starves the other. A source's head advances only when its slot is granted.
+or a generated error completion), each chosen among its sources by round robin. Pass 1 grants
+fixed-target items by round robin at each bank, and a bank's pointer stops at a port that withholds its
+item for that bank rather than passing it, because a port that offers only in every other cycle could
+otherwise meet the pointer only in the cycles in which it withholds. Pass 2 gives each port that made no
+pass-1 request a free bank for its flexible item. A UIO request needs a bank that reports at least four
+free UIO tags, because up to three allocations can be in flight toward its free list. A UIO head sits out
+its port's flexible choice while no bank offered UIO tags in the previous cycle, and a UIO head that
+loses pass 2, whether pass 1 holds the banks that offer UIO tags or another port ranks ahead of it for
+them, passes the port's turn to the posted release and the ordered request behind it, so that it holds
+back neither. A port whose flexible item lost in the previous cycle, or whose fixed-target item won,
+withholds its fixed-target item from pass 1, so neither kind starves the other. A source's head advances
+only when its slot is granted.
 
 The plan also gives pass 2 to a port that lost in pass 1. The RTL leaves that out, so that pass 2 does not
 wait for the pass-1 arbiters: their grants would then come ahead of pass 2's port ranking and the
@@ -263,11 +264,16 @@ so a containment ``ERROR`` can only meet a tag of its own port, and stage 3 acts
 valid and its stored port matches.
 
 Each bank reports its expired tags with their port, one at a time in round robin from the tag after the
-last one reported, and the top queues them by port and issues ``TIMEOUT`` items. A report whose port's
-queue is full is kept as a bit of its tag and goes back into the queue when it has room, so a port whose
-egress stalls holds back no other port's reports. A ``TIMEOUT`` acts only while the tag's age is still
-saturated. Allocation clears the age, so a tag that was freed and allocated again while the item waited is
-left alone.
+last one reported, and the top queues them by port and issues ``TIMEOUT`` items. A holding register a
+bank keeps each report until its port's two-entry queue takes it. A report whose port is stalled, with
+its queue full and its egress not ready, is kept as a bit of its tag instead, so a port whose egress
+stalls holds back no other port's reports, and a port whose egress stays ready has no kept reports. A
+recall register a bank takes kept reports back in round robin over the tags, passing over ports that are
+still stalled, and offers them to their port's queue apart from the holding register, so taking them back
+never delays the bank's reports. While a recalled report of a port waits, that port's fresh reports are
+kept as well, so they neither pass kept reports nor wait behind them. A ``TIMEOUT`` acts only while the
+tag's age is still saturated. Allocation clears the age, so a tag that was freed and allocated again
+while the item waited is left alone.
 
 An uncorrectable ECC error means that the tag's state is lost. The result is dropped and counted, and
 the port that owns the tag is fenced as for a link-down. The device on a link that stays up has not
@@ -840,15 +846,18 @@ report, a review or a failing test, named in its commit.
    * - The stream readys and egress valids pass an AND gate with a reset synchronizer of their own.
      - Failing test ``reset_outputs``: at the first rising edge after the assertion of ``rst_n`` they
        still held their old values, so a transfer was taken into registers that the same edge reset.
-   * - A UIO head that loses pass 2 while pass 1 holds every bank that offers UIO tags passes its
-       port's flexible turn.
-     - Failing test ``posted_behind_busy_uio``: with one bank offering UIO tags and taken in pass 1 in
-       every cycle, a UIO read held its port's posted writes and the ordered read behind them past the
-       test's 60 cycles.
-   * - The timeout block keeps a report whose port's queue is full as a bit of its tag.
-     - Failing test ``expiry_stalled_port``: behind a port whose egress stalled with its queue full,
-       the bank's holding register kept that port's report, and another port's UIO read in the same
-       bank stayed open past its bound of 3,192 cycles.
+   * - A UIO head that loses pass 2 for any reason passes its port's flexible turn.
+     - Failing tests ``posted_behind_busy_uio`` and ``posted_behind_outranked_uio``: with one bank
+       offering UIO tags, taken in pass 1 in every cycle or given in pass 2 to other ports' posted
+       releases, a UIO read held its port's posted writes and the ordered read behind them past the
+       tests' 60 cycles.
+   * - The timeout block keeps a report as a bit of its tag only while its port is stalled, and takes
+       kept reports back through a recall register of their own.
+     - Failing tests ``expiry_stalled_port`` and ``expiry_sustained``: behind a port whose egress
+       stalled with its queue full, the bank's holding register kept that port's report, and another
+       port's UIO read in the same bank stayed open past its bound of 3,192 cycles; with every report
+       of a full queue kept, sustained expiry on one port let more than 1,009 error completions of other
+       tags of a bank pass a tag that had surely expired.
    * - The reset synchronizers' flops are kept through synthesis.
      - Sign-off of run 32: synthesis merged the synchronizer of the readys and egress valids into the
        core's, so the reset crossing entry named cells that the layout did not have.

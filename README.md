@@ -21,9 +21,9 @@ its test in the specification's RTL freeze: the posted queue's snapshot, and the
 traffic, the UIO head that sits out its port's flexible choice while no bank offers UIO tags, tag
 generations that live through `rst_n`, the expiry scan's round robin with pass 1's pointer rule, four
 armed ECC injections a bank, readys and egress valids held low from the assertion of `rst_n`, a UIO
-head that passes its port's flexible turn while pass 1 holds every bank that offers UIO tags, the
-timeout block's tag bits for the reports of a port whose queue is full, and reset synchronizers kept
-through synthesis. On the mended RTL the bench, coverage and mutant checks pass on both levels
+head that passes its port's flexible turn whenever it loses pass 2, the timeout block's tag bits for the
+reports of a stalled port with a recall register of their own, and reset synchronizers kept through
+synthesis. On the mended RTL the bench, coverage and mutant checks pass on both levels
 (figures below).
 
 The bank was laid out with the mended RTL in run 28 and again in run 30, in an outline grown by 7.5%
@@ -116,13 +116,17 @@ the `levels` check fails since the bank's run 30 sign-off predates three files t
 - The Murphi models keep the held-tag answer to the late completion; the RTL uses tag generations.
 - Weaknesses of the design found by reasoning and left as they are: a UIO head whose only offering bank
   is taken in pass 1 in every cycle waits as long as that lasts, which the interface specification
-  allows. Such a head passes its port's turn after each loss while posted writes or ordered requests wait
-  behind it, so it competes in every other cycle, and a bank that is free in just the other cycles would
-  keep it waiting while they last. A report taken back from the timeout block's tag bits can hold the
-  bank's holding register in a cycle in which the bank offered nothing, so the bank's next report waits
-  for it; the interface specification's 166 cycles a report was not derived again for this case. The
-  timeout queueing bound of 85,300 cycles is loose, the product of worst cases that do not occur
-  together.
+  allows. Such a head passes its port's turn after each loss of pass 2 while posted writes or ordered
+  requests wait behind it, so it competes in every other flexible turn, and a bank that offers UIO tags
+  in just the other turns would keep it waiting while they last. The timeout block keeps reports only of
+  a stalled port, so a port whose egress stays ready takes the holding register's path of commit 871c94c,
+  for which the interface specification's 166 cycles a report, 250 cycles to egress and 85,300 cycles
+  were derived; they were not derived again. A report of a port whose egress has just become ready again,
+  with its queue still full, may keep the holding register for longer than that derivation assumed,
+  since it is kept only while the queue is full and the egress not ready. Kept reports have no bound of their own, and
+  after a stall a port's fresh reports are kept while its kept ones go back, so under sustained expiry
+  the port may stay outside the specification's figures for as long as that lasts. The queueing bound
+  of 85,300 cycles is loose, the product of worst cases that do not occur together.
 - Weaknesses of the bench, found while the random power-on failure of run 17 was traced: the
   `uio_exhausted` part expects port 0's completions for tags 32 to 63 to reach their bank before the
   sweep does, an order that the interface specification does not fix, and it holds only because the
@@ -151,6 +155,15 @@ the `levels` check fails since the bank's run 30 sign-off predates three files t
   3,192, so a mend that still delayed reports by up to about 3,000 cycles would pass, and that read
   always takes index 0. `expiry_scan_wrap`, added for the bank's mutant 12, rests on the
   specification's loose 250 cycles from a report to its error completion.
+- Weaknesses of the two tests of issue 31. `posted_behind_outranked_uio` hits the fault in only one of
+  its four rounds, since whether another port outranks the UIO head in each of its turns depends on the
+  phase of pass 2's rotation, which the ports do not show; its 60 cycles are loose (a mend that let the
+  posted writes out in one turn of six would pass), it does not check the UIO read's own progress, and
+  it uses a UIO read only, with `TIMEOUT` 0. `expiry_sustained` allows 1,009 error completions of other
+  tags of a bank to pass a tag that has surely expired, against at most 249 on the mended RTL and 253 on
+  871c94c; it runs 10,000 cycles of traffic at `TIMEOUT` 2 to 8 on one port, whose tags expire in banks
+  0 and 1 only and are all UIO tags, so the three-periods check cannot fire and the 166 cycles between
+  reports are not checked directly.
 
 ## Own checks
 
