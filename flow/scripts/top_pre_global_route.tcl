@@ -1,5 +1,5 @@
-# the stock repair after global routing takes setup alone, since no hold
-# endpoint lies under a margin of -1000 ps; hold follows in the post hook, with
-# the delay cells
-set ::hold_slack_margin $::env(HOLD_SLACK_MARGIN)
-set ::env(HOLD_SLACK_MARGIN) -1000
+# the stock repair after global routing is left to the post hook: in run 34 its
+# repair_design stopped the stage with GRT-0183, a heap underflow in the 3D maze
+# while rerouting a net that it had just buffered, a fault of this OpenROAD that
+# later versions turn into a warning
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
