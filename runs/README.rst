@@ -327,3 +327,12 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
      - 0 at global route; detailed route clean after six passes
      - 79,836 with banks and SRAMs (82%) after placement; 83.2% routed (sign-off)
      - 98,671 at synthesis; 89,544 without buffers and ties
+   * - `34 <34_top_mended.rst>`_
+     - ``ctu_top`` with the RTL of issue 31, from synthesis, routed, and its sign-off
+     - GDS (repair stage with no round) and ``signoff run``
+     - -17.1 at SS at 40 endpoints on the flow's extraction; +20.1 at global route
+     - see the record
+     - -4.4 at 1 endpoint on the flow's extraction
+     - 0 at global route; detailed route clean after six passes
+     - 81,270 with banks and SRAMs (83%) after placement
+     - 99,952 at synthesis

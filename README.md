@@ -6,7 +6,7 @@ tag on the completions that come back, holds posted writes behind earlier unorde
 port, and fences a port whose link goes down. It is built in ASAP7 at 1.06 GHz (943 ps) as the top level
 `ctu_top` with four copies of the hardened partition `ctu_bank` and twelve SRAMs.
 
-![ctu_top routed with the RTL of issue 27 in the grown die, run 33](runs/33_top_route.png)
+![ctu_top routed with the RTL of issue 31 in the grown die, run 34](runs/34_top_route.png)
 ![ctu_bank routed with the mended RTL in its grown outline, run 30](runs/30_bank_route.png)
 
 The specification is in `doc/` (reStructuredText): `doc/specification.rst` is the plan with its
@@ -51,6 +51,13 @@ one net of the tag bits, and clock-pin slew at TT reads 81.8 ps at 5 pins. The r
 finds both synchronizers and every port register lies within the port skew limit. DRC, LVS, IR drop
 (1.02%), power (234.2 mW), equivalence, gate-level simulation, bench, coverage and mutants pass, and
 the `levels` check fails since the bank's run 30 sign-off predates three files that its bench compiles.
+Run 34 laid out the top again from synthesis with the RTL of issue 31 (99,952 cells at synthesis), on
+the same bank views. Its first start of global routing stopped with GRT-0183 in the stock
+`repair_design`, and the top's post hook now runs that repair itself, after the setup and hold repairs.
+Global routing ended at +20.1 ps of setup, its margin, and on the routed extraction setup reads
+-17.1 ps at 40 endpoints and hold -4.4 ps at one, with no repair round; 49 pins exceed the slew limit,
+most of them loads of one placement buffer's net. The bank's whole sign-off ran again on the current
+RTL and bench and gave `SIGNOFF PASS` with the figures of run 30.
 
 | target | specification | measured | run |
 |---|---|---|---|
