@@ -85,7 +85,31 @@ reported and filled only.
 Sign-off
 --------
 
-``signoff run`` at 12 jobs had not ended when this record was first committed.
+``signoff run`` at 12 jobs took 93 minutes and ended ``SIGNOFF OPEN``: 24 checks passed (DRC, LVS,
+IR drop 1.21%, power 234.2 mW, equivalence, gate-level simulation, crossings, bench, coverage, mutants
+and ``levels`` among them), and ``size``, ``slack``, ``clocks``, ``electrical``, ``goals`` and
+``record`` stayed open under their pending rows, none of them failing outside one:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.017098 ns, g_port[1].u_ingress.u_ordered.tail_valid$_SDFF_PN0_/QN to
+     g_port[1].u_ingress.ordered_tail_pointer[6]$_DFFE_PP_/D; 40 of 42169 endpoints miss, by 0.1906 ns in all
+   fail hold/func/FF: -0.00443 ns, g_port[0].u_ingress.u_request.out_data[0]$_DFFE_PP_/QN to
+     g_port[0].u_posted_queue.u_ram.u_macro/wdata_in[0]; 1 of 42163 endpoints miss
+   fail slew/func/SS: 18 pins over; worst g_port[1].u_ingress.u_ordered.u_tail_gate.u_cell/ENA 0.3483 ns
+   fail slew/func/FF: 42 pins over; worst _096780_/A2 0.3556 ns
+   fail slew/func/TT: 63.483 ps (at most 60), u_retire.g_port[2].count[7]$_SDFFE_PN0P_/CLK; 4 of 20445 pins over
+   fail cells: 91232 cells (at most 48000), buffers and ties aside; 32000 planned
+   figures: synth_cells=99944 utilisation_pct=83.3 power_mw=234.22 ir_drop_pct=1.21
+     setup_slack_ns=-0.017098 hold_slack_ns=-0.00443 clock_skew_ns=0.079748 port_skew_ns=0.042112
+     clock_slew_ps=63.483
+
+The ``levels`` check passes now that the bank's sign-off has run again on the current RTL and bench
+(``SIGNOFF PASS``, with run 30's layout figures). Coverage reads 99.5% of lines and 99.5% of branches,
+and mutants 29 of 30 and 19 of 20. The new survivor, 15, turns the recall registers' round robin at a
+port's queue (``first_from`` in ``rtl/ctu_timeout.sv``) into a fixed priority by bank; no test has two
+banks recall reports of one port at the same time, so it stands as a listed miss. Survivor 92 is the
+egress clock-gate term that the README names.
 
 .. image:: 34_top_route.png
    :width: 600

@@ -330,9 +330,9 @@ otherwise. Figures that rest on the typical-only SRAM models are estimates.
    * - `34 <34_top_mended.rst>`_
      - ``ctu_top`` with the RTL of issue 31, from synthesis, routed, and its sign-off
      - GDS (repair stage with no round) and ``signoff run``
-     - -17.1 at SS at 40 endpoints on the flow's extraction; +20.1 at global route
-     - see the record
-     - -4.4 at 1 endpoint on the flow's extraction
+     - -17.1 at SS, extracted (sign-off); +20.1 at global route
+     - -190.6 (40 endpoints)
+     - -4.4 at FF at 1 endpoint (sign-off)
      - 0 at global route; detailed route clean after six passes
-     - 81,270 with banks and SRAMs (83%) after placement
-     - 99,952 at synthesis
+     - 81,270 with banks and SRAMs (83%) after placement; 83.3% routed (sign-off)
+     - 99,952 at synthesis; 91,232 without buffers and ties

@@ -56,40 +56,44 @@ the same bank views. Its first start of global routing stopped with GRT-0183 in 
 `repair_design`, and the top's post hook now runs that repair itself, after the setup and hold repairs.
 Global routing ended at +20.1 ps of setup, its margin, and on the routed extraction setup reads
 -17.1 ps at 40 endpoints and hold -4.4 ps at one, with no repair round; 49 pins exceed the slew limit,
-most of them loads of one placement buffer's net. The bank's whole sign-off ran again on the current
-RTL and bench and gave `SIGNOFF PASS` with the figures of run 30.
+most of them loads of one placement buffer's net. Its sign-off ends `SIGNOFF OPEN`: every miss lies
+under a pending row (setup -17.1 ps at 40 endpoints at SS, hold -4.4 ps at one at FF, 18 to 42 pins over
+the slew limit, clock-pin slew 63.5 ps at 4 pins at TT, the size limit and the throughput goal), and
+DRC, LVS, IR drop (1.21%), power, equivalence, gate-level simulation, crossings, bench, coverage,
+mutants and `levels` pass. The bank's whole sign-off ran again on the current RTL and bench and gave
+`SIGNOFF PASS` with the figures of run 30.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | cells, `ctu_bank` at synthesis | 22,000 (size limit 66,000) | 23,450 at first synthesis, 45,827 after the second review, 47,838 with the mended RTL | runs 01, 14, 28, 30 |
-| cells, `ctu_top` at synthesis | 16,000 (28,000 after the plan review) | 72,831; 66,690 without buffers and ties, over the size limit of 48,000; 72,941 with the mended RTL; 98,671 (89,544 without buffers and ties) with the RTL of issue 27 | runs 04, 15, 17, 29, 31, 33 |
+| cells, `ctu_top` at synthesis | 16,000 (28,000 after the plan review) | 72,831; 66,690 without buffers and ties, over the size limit of 48,000; 72,941 with the mended RTL; 98,671 (89,544 without buffers and ties) with the RTL of issue 27; 99,952 (91,232) with the RTL of issue 31 | runs 04, 15, 17, 29, 31, 33, 34 |
 | bank sign-off | `SIGNOFF PASS` | with the mended RTL in the grown outline, pass (setup +6.6 ps at SS, hold +4.9 ps at FF, IR drop 0.65%, no pin over the slew limit, run 30); in the old outline, pass (setup +1.3 ps, hold +5.1 ps, IR drop 0.48%, run 28); before the mends, pass at commit 05a2ffe (run 11) and with the RTL of the second review (runs 14, 16 to 18, 24) | runs 30; 28; 11, 14, 16 to 18, 24 |
 | bank utilization | 53% | 51.8% after placement and 54.2% routed in the grown outline (`make check-utilization` passes); 55.6% and 58.1% in the old outline with the mended RTL; 53.4% (05a2ffe) and 53% (after the second review) before the mends | runs 30; 28; 02, 14 |
 | SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 17.0% routed with the mended RTL (run 30); top 8.6% routed before the mends, 7.7% with them, 9.8% with the RTL of issue 27 (`make check-slvt-ctu_top`) | runs 03, 20, 30, 32, 33 |
 | bank insertion delay, SS | 280 ps budget | 168 to 200 ps extracted (05a2ffe); 186.5 to 213.4 ps (mean 198.5) from an ideal edge at the pin, extracted, in the views of the second review's bank; 187.6 to 215.8 ps (mean 201.2) with the mended RTL in the grown outline | runs 10, 24, 30 |
 | top insertion and skew | 595 ps and 100 ps across both levels | with the RTL of issue 27, extracted: 447.0 ps with a skew of 74.6 ps at SS, 290.2 ps and 60.1 ps at FF (`make check-clock-tree` passes); with the mended RTL, 432.8 ps and 100.3 ps at SS (failed by 0.3 ps); before the mends, 481.5 ps and 102.9 ps at SS with the check of that time, which counted the SDC's clock driver into every bank register | runs 33; 32; 21, 22 |
-| top sign-off | `SIGNOFF PASS` | with the RTL of issue 27, run 33: `SIGNOFF FAIL`, setup -44.4 ps at 1,410 endpoints (SS), hold -10.2 ps at 30 (FF), 47 pins over the slew limit, clock-pin slew 81.8 ps at TT and the `levels` check; DRC, LVS, IR drop (1.02%), equivalence, gate-level simulation, crossings and port skew pass. With the mended RTL, run 32: `SIGNOFF FAIL`, setup -31.7 ps at 224 endpoints (SS), hold -4.4 ps at 1 (FF), 3 pins over the slew limit, clock-pin slew 63.1 ps at TT, port skew 47.6 ps and the reset crossing; DRC, LVS, IR drop (0.85%), equivalence and gate-level simulation pass. On the RTL before the mends, run 22: `SIGNOFF FAIL`, setup -11.5 ps at 24 endpoints, hold -11.0 ps at 49 (FF), 27 pins over the slew limit and port clock skew 49.0 against 47.2 ps | runs 33; 32; 20 to 22 |
+| top sign-off | `SIGNOFF PASS` | with the RTL of issue 31, run 34: `SIGNOFF OPEN`, setup -17.1 ps at 40 endpoints (SS), hold -4.4 ps at 1 (FF), 18 pins over the slew limit at SS (42 at FF), clock-pin slew 63.5 ps at TT, all under pending rows; DRC, LVS, IR drop (1.21%), equivalence, gate-level simulation, crossings, port skew and `levels` pass. With the RTL of issue 27, run 33: `SIGNOFF FAIL`, setup -44.4 ps at 1,410 endpoints (SS), hold -10.2 ps at 30 (FF), 47 pins over the slew limit, clock-pin slew 81.8 ps at TT and the `levels` check; DRC, LVS, IR drop (1.02%), equivalence, gate-level simulation, crossings and port skew pass. With the mended RTL, run 32: `SIGNOFF FAIL`, setup -31.7 ps at 224 endpoints (SS), hold -4.4 ps at 1 (FF), 3 pins over the slew limit, clock-pin slew 63.1 ps at TT, port skew 47.6 ps and the reset crossing; DRC, LVS, IR drop (0.85%), equivalence and gate-level simulation pass. On the RTL before the mends, run 22: `SIGNOFF FAIL`, setup -11.5 ps at 24 endpoints, hold -11.0 ps at 49 (FF), 27 pins over the slew limit and port clock skew 49.0 against 47.2 ps | runs 34; 33; 32; 20 to 22 |
 | lookup latency, every bank | at most 7 cycles | 7 at banks 0 to 3 | bench `test=workload` |
 | throughput, four egress streams | 4.0 headers a cycle | 3.63 (miss) | bench `test=workload` |
 | posted writes, n = 2 pattern of the review | 0.47 a cycle | 0.50 | bench `test=ordering` |
 | bench, twelve runs | pass | pass on both levels; the runs take 45.3 s together at the top and 47.6 s in the bank at commit eb8bef2 | `signoff run --only lock,design,bench` |
-| coverage, lines and branches | 90% | top 99.5% and 99.5% at commit 526aaff, bank 100% and 100% at commit 4b9378f | `signoff run --only coverage` |
-| mutants caught, all and control logic | 85% and 70% | top 30 of 30 and 19 of 20 at commit 526aaff, bank 28 of 30 and 20 of 20 at commit 4b9378f | `signoff run --only mutants` |
+| coverage, lines and branches | 90% | top 99.5% and 99.5% at commit b32f514 (run 34's sign-off), bank 100% and 100% at commit a850032 | `signoff run --only coverage` |
+| mutants caught, all and control logic | 85% and 70% | top 29 of 30 and 19 of 20 at commit b32f514 (run 34's sign-off), bank 28 of 30 and 20 of 20 at commit a850032 | `signoff run --only mutants` |
 | protocol models | no error in five minutes | ordering 7.6 M states, bank pipeline 14.9 M states | `make model` |
 
 ### Open
 
-- The top is not signed off. Run 33, its layout with the RTL of issue 27, misses setup by 44.4 ps at SS
-  over 1,410 endpoints (worst from port 2's ordered FIFO valid to its UIO FIFO data), hold by 10.2 ps at
-  FF at 30 endpoints, the slew limit at 47 pins (most on one net of the timeout block's tag bits), and
-  clock-pin slew at TT (81.8 ps at 5 pins of port 1's posted queue). Global routing kept a 20 ps setup
-  margin but ended at +5.7 ps, and the extraction read 50.1 ps worse. The repair round, which mends
-  such misses on the extraction, ran with no round, since its incremental route stopped on DRT-1231 in
-  runs 23, 26 and 32 and a retry takes about 45 minutes an attempt. Which of the 47 pins are APB port
-  pins, as in run 32, was not read.
-- The bank's sign-off (run 30) predates the change of three top files that its bench compiles, so the
-  top's `levels` check fails until the bank's sign-off runs again (1 h 48 min); the bank's RTL, layout
-  and views are unchanged.
+- The top is not signed off. Run 34, its layout with the RTL of issue 31, misses setup by 17.1 ps at SS
+  over 40 endpoints (worst from port 1's ordered FIFO tail valid to its tail pointer), hold by 4.4 ps at
+  FF at one endpoint (a request FIFO output into a posted queue SRAM's data input), the slew limit at 18
+  pins at SS and 42 at FF (most of them loads of `net19291`, 114 loads on one `BUFx24`), and clock-pin
+  slew at TT (63.5 ps at 4 pins). Global routing met its 20 ps setup margin, and the extraction read
+  37.2 ps worse. The repair round, which mends such misses on the extraction, ran with no round, since
+  its incremental route stopped on DRT-1231 in runs 23, 26 and 32 and a retry takes about 45 minutes an
+  attempt.
+- At global routing this OpenROAD stops with GRT-0183 where a reroute finds no path in the 3D maze
+  (run 34's first start); the top's post hook now runs the stock repair itself, which avoided it once,
+  but nothing keeps it from coming back.
 - `make signoff` has not been run from a clean checkout in one command. From global routing to GDS the
   top took over ten hours at 12 threads in runs 25 and 26 (global routing 77 minutes, detailed routing
   1 h 26 min, the ECO stage 1 h 57 min, the repair stage 5 h 24 min), and 3 h 13 min in run 32 without
@@ -150,6 +154,9 @@ RTL and bench and gave `SIGNOFF PASS` with the figures of run 30.
   top, the egress clock-gate enable term `stored != 0` matters only while the output register is empty,
   and then nothing is stored and the entry that it writes is written again before it is read; it saves
   power and changes no output, but its proof does not finish on the top.
+- Top mutant 15 of run 34's draw survives and is a listed miss: it turns the timeout block's round robin
+  among the recall registers of one port into a fixed priority by bank. No test has two banks recall
+  reports of one port at once, and a test that shows the difference at the ports was not written.
 - A third bank survivor appeared with the timeout block's tag bits: ordered index 167 of bank 0 never
   marked reported (mutant 11 of the bank's draw). The bank then reports that tag again on each pass of
   its scan, and the top queues stale `TIMEOUT` items for it, which act on nothing; in
