@@ -111,6 +111,32 @@ port's queue (``first_from`` in ``rtl/ctu_timeout.sv``) into a fixed priority by
 banks recall reports of one port at the same time, so it stands as a listed miss. Survivor 92 is the
 egress clock-gate term that the README names.
 
+Own checks
+----------
+
+.. code-block:: text
+
+   PASS SLVT 12.2% (13144 of 107632 cells), at most 32%
+   PASS channel u_bank0 to u_bank1: 10.08 um, at most 12 um
+   PASS channel u_bank2 to u_bank3: 10.08 um, at most 12 um
+   PASS die 274.104 x 356.400 um, height over width 1.3002, target 1.3 within 0.01
+   PASS clock insertion: 426.8 ps, at most 595 ps      (SS)
+   PASS clock skew: 82.2 ps, at most 100 ps            (SS)
+   PASS clock insertion: 285.6 ps, at most 595 ps      (FF)
+   PASS clock skew: 69.5 ps, at most 100 ps            (FF)
+   FAIL flat setup func slow: worst slack -17.1 ps
+   PASS flat hold func slow: worst slack 21.9 ps
+   PASS flat setup shift slow: worst slack 425.1 ps
+   PASS flat hold shift slow: worst slack 24.9 ps
+   PASS flat setup func fast: worst slack 161.0 ps
+   FAIL flat hold func fast: worst slack -4.4 ps
+   PASS flat setup shift fast: worst slack 621.2 ps
+   FAIL flat hold shift fast: worst slack -4.4 ps
+
+The scan check shifted all 24 chains on the signed netlists (``scan_shift ctu_top: 24 chains, 49691
+scan flops, all passed``), and the lookup latency is 7 cycles at every bank. Flat timing agrees with
+sign-off's setup and hold rows.
+
 .. image:: 34_top_route.png
    :width: 600
 

@@ -69,9 +69,9 @@ mutants and `levels` pass. The bank's whole sign-off ran again on the current RT
 | cells, `ctu_top` at synthesis | 16,000 (28,000 after the plan review) | 72,831; 66,690 without buffers and ties, over the size limit of 48,000; 72,941 with the mended RTL; 98,671 (89,544 without buffers and ties) with the RTL of issue 27; 99,952 (91,232) with the RTL of issue 31 | runs 04, 15, 17, 29, 31, 33, 34 |
 | bank sign-off | `SIGNOFF PASS` | with the mended RTL in the grown outline, pass (setup +6.6 ps at SS, hold +4.9 ps at FF, IR drop 0.65%, no pin over the slew limit, run 30); in the old outline, pass (setup +1.3 ps, hold +5.1 ps, IR drop 0.48%, run 28); before the mends, pass at commit 05a2ffe (run 11) and with the RTL of the second review (runs 14, 16 to 18, 24) | runs 30; 28; 11, 14, 16 to 18, 24 |
 | bank utilization | 53% | 51.8% after placement and 54.2% routed in the grown outline (`make check-utilization` passes); 55.6% and 58.1% in the old outline with the mended RTL; 53.4% (05a2ffe) and 53% (after the second review) before the mends | runs 30; 28; 02, 14 |
-| SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 17.0% routed with the mended RTL (run 30); top 8.6% routed before the mends, 7.7% with them, 9.8% with the RTL of issue 27 (`make check-slvt-ctu_top`) | runs 03, 20, 30, 32, 33 |
+| SLVT share | at most 32% | bank 11.8% after the clock tree (run 03), 17.0% routed with the mended RTL (run 30); top 8.6% routed before the mends, 7.7% with them, 9.8% with the RTL of issue 27, 12.2% with that of issue 31 (`make check-slvt-ctu_top`) | runs 03, 20, 30, 32, 33, 34 |
 | bank insertion delay, SS | 280 ps budget | 168 to 200 ps extracted (05a2ffe); 186.5 to 213.4 ps (mean 198.5) from an ideal edge at the pin, extracted, in the views of the second review's bank; 187.6 to 215.8 ps (mean 201.2) with the mended RTL in the grown outline | runs 10, 24, 30 |
-| top insertion and skew | 595 ps and 100 ps across both levels | with the RTL of issue 27, extracted: 447.0 ps with a skew of 74.6 ps at SS, 290.2 ps and 60.1 ps at FF (`make check-clock-tree` passes); with the mended RTL, 432.8 ps and 100.3 ps at SS (failed by 0.3 ps); before the mends, 481.5 ps and 102.9 ps at SS with the check of that time, which counted the SDC's clock driver into every bank register | runs 33; 32; 21, 22 |
+| top insertion and skew | 595 ps and 100 ps across both levels | with the RTL of issue 31, extracted: 426.8 ps with a skew of 82.2 ps at SS, 285.6 ps and 69.5 ps at FF (`make check-clock-tree` passes, run 34); with the RTL of issue 27, 447.0 ps and 74.6 ps at SS, 290.2 ps and 60.1 ps at FF; with the mended RTL, 432.8 ps and 100.3 ps at SS (failed by 0.3 ps); before the mends, 481.5 ps and 102.9 ps at SS with the check of that time, which counted the SDC's clock driver into every bank register | runs 34; 33; 32; 21, 22 |
 | top sign-off | `SIGNOFF PASS` | with the RTL of issue 31, run 34: `SIGNOFF OPEN`, setup -17.1 ps at 40 endpoints (SS), hold -4.4 ps at 1 (FF), 18 pins over the slew limit at SS (42 at FF), clock-pin slew 63.5 ps at TT, all under pending rows; DRC, LVS, IR drop (1.21%), equivalence, gate-level simulation, crossings, port skew and `levels` pass. With the RTL of issue 27, run 33: `SIGNOFF FAIL`, setup -44.4 ps at 1,410 endpoints (SS), hold -10.2 ps at 30 (FF), 47 pins over the slew limit, clock-pin slew 81.8 ps at TT and the `levels` check; DRC, LVS, IR drop (1.02%), equivalence, gate-level simulation, crossings and port skew pass. With the mended RTL, run 32: `SIGNOFF FAIL`, setup -31.7 ps at 224 endpoints (SS), hold -4.4 ps at 1 (FF), 3 pins over the slew limit, clock-pin slew 63.1 ps at TT, port skew 47.6 ps and the reset crossing; DRC, LVS, IR drop (0.85%), equivalence and gate-level simulation pass. On the RTL before the mends, run 22: `SIGNOFF FAIL`, setup -11.5 ps at 24 endpoints, hold -11.0 ps at 49 (FF), 27 pins over the slew limit and port clock skew 49.0 against 47.2 ps | runs 34; 33; 32; 20 to 22 |
 | lookup latency, every bank | at most 7 cycles | 7 at banks 0 to 3 | bench `test=workload` |
 | throughput, four egress streams | 4.0 headers a cycle | 3.63 (miss) | bench `test=workload` |
