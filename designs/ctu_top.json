@@ -74,7 +74,7 @@
       "+test=backpressure +then=uio_exhausted,expiry_stalled_port,expiry_sustained +seed=8",
       "+test=reset_core +then=stale_completion +seed=9",
       "+test=reset_apb +then=reset_outputs,expiry_scan_wrap +seed=10",
-      "+test=reset_both +then=ecc_inject_twice,ecc_inject_traffic +seed=11",
+      "+test=reset_both +then=ecc_inject_twice,ecc_inject_traffic,expiry_shared_port +seed=11",
       "+test=reset_crossing +then=fence_end_traffic +seed=12"
     ]
   },

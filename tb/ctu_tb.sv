@@ -4172,6 +4172,130 @@ module ctu_tb;
     check_counters("expiry sustained");
   endtask
 
+  // One port holds every UIO tag that banks 0 to 2 give and four in bank 3, all taken with timeouts off so that they
+  // expire together, while stray completions for bank 1 take part of the port's grants and its timeout queue stays
+  // full. On a ready port a bank reports within 166 cycles of its expiry and of its previous report, and each error
+  // completion leaves within 250 cycles of its report, so each bank's first error completion leaves within 416 cycles
+  // of the expiry and each later one within 416 cycles of the one before, however many reports the others still have.
+  // A lone port's UIO reads take the lowest bank that offers UIO tags, so bank 3 gives tags only once the others
+  // are full.
+  task automatic test_expiry_shared_port();
+    int period = 100;
+    int port = random.range(0, 3);
+    ctu_request held [4][$];
+    int expired;
+    int worst_gap [4];
+    int stray = 0;
+    fabric.delay_low = 3;
+    fabric.delay_high = 8;
+    fabric.split_percent = 0;
+    fabric.error_percent = 0;
+    for (int p = 0; p < 4; p++)
+      egress_mode[p] = 0;
+
+    // gather the tags, answering those of bank 3 over four
+    for (int attempt = 0; attempt < 24 && held[3].size() < 4; attempt++) begin
+      ctu_request batch[$];
+      ctu_request answered[$];
+      repeat (64) begin
+        batch.push_back(send(port, KIND_UIO_READ, ANSWER_HOLD));
+        batch[$].carries_data = 0;
+      end
+      foreach (batch[i]) begin
+        int bank;
+        wait_state(batch[i], REQUEST_ISSUED, 300, "expiry on a shared port");
+        bank = batch[i].tag[9:8];
+        if (batch[i].state == REQUEST_ISSUED && (bank < 3 || held[3].size() < 4)) begin
+          fabric.forget_request(batch[i]);
+          held[bank].push_back(batch[i]);
+        end else begin
+          fabric.release_held(batch[i], 1);
+          answered.push_back(batch[i]);
+        end
+      end
+      foreach (answered[i])
+        wait_ended(answered[i], END_COMPLETION, 300, "expiry on a shared port");
+    end
+    for (int b = 0; b < 3; b++) begin
+      if (held[b].size() < 252)
+        model.fail($sformatf("expiry on a shared port: only %0d UIO reads of port %0d took a tag in bank %0d",
+                             held[b].size(), port, b));
+    end
+    if (held[3].size() < 4)
+      model.fail($sformatf("expiry on a shared port: only %0d of 4 UIO reads of port %0d took a tag in bank 3",
+                           held[3].size(), port));
+
+    // every held tag has expired three periods after TIMEOUT took effect; the stray completions go on until each
+    // bank has ended its tags or has let more than 416 cycles pass without an error completion
+    set_timeout(period);
+    expired = cycle + 3 * period;
+    while (1) begin
+      int open = 0;
+      int silent = 0;
+      for (int b = 0; b < 4; b++) begin
+        int bank_open = 0;
+        int last = expired;
+        foreach (held[b][i]) begin
+          if (held[b][i].state != REQUEST_ENDED)
+            bank_open++;
+          else if (held[b][i].end_cycle > last)
+            last = held[b][i].end_cycle;
+        end
+        open += bank_open;
+        if (bank_open > 0 && cycle - last > LONE_EXPIRY_QUEUEING)
+          silent++;
+      end
+      if (open == 0 || silent > 0)
+        break;
+      while (fabric.ready[port].size() < 4) begin
+        void'(inject(port, {4'b0000, 2'd1, 2'((port + 1) % 4), 6'(stray % 50)}));
+        stray++;
+      end
+      @(posedge clk);
+    end
+    fabric.ready[port].delete();
+
+    // each bank's error completions in leaving order, from the expiry
+    for (int b = 0; b < 4; b++) begin
+      int leaving[$];
+      int previous = expired;
+      int bank_open = 0;
+      foreach (held[b][i]) begin
+        if (held[b][i].state == REQUEST_ENDED)
+          leaving.push_back(held[b][i].end_cycle);
+        else
+          bank_open++;
+      end
+      leaving.sort();
+      worst_gap[b] = 0;
+      foreach (leaving[i]) begin
+        if (leaving[i] - previous > worst_gap[b])
+          worst_gap[b] = leaving[i] - previous;
+        previous = leaving[i];
+      end
+      if (bank_open > 0 && cycle - previous > worst_gap[b])
+        worst_gap[b] = cycle - previous;
+      if (bank_open > 0 && cycle - previous > LONE_EXPIRY_QUEUEING)
+        model.fail($sformatf("expiry on a shared port: %0d of port %0d's %0d expired UIO tags in bank %0d still open in cycle %0d, %0d cycles after the bank's last error completion or the expiry, while the other banks reported to the same port",
+                             bank_open, port, held[b].size(), b, cycle, cycle - previous));
+      else if (worst_gap[b] > LONE_EXPIRY_QUEUEING)
+        model.fail($sformatf("expiry on a shared port: %0d cycles between error completions of port %0d's expired UIO tags in bank %0d (the first counted from the expiry in cycle %0d), above %0d, while the other banks reported to the same port",
+                             worst_gap[b], port, b, expired, LONE_EXPIRY_QUEUEING));
+    end
+    $display("expiry on a shared port: port %0d, %0d %0d %0d %0d expired UIO tags in banks 0 to 3, %0d stray completions; error completions of each bank at most %0d %0d %0d %0d cycles apart, from the expiry",
+             port, held[0].size(), held[1].size(), held[2].size(), held[3].size(), stray, worst_gap[0], worst_gap[1],
+             worst_gap[2], worst_gap[3]);
+
+    for (int b = 0; b < 4; b++)
+      foreach (held[b][i])
+        wait_ended(held[b][i], END_ERROR, 3000, "expiry on a shared port, after the stray completions");
+    drain(2000, "expiry on a shared port");
+    #(CONFIG_DELAY + 20.0);
+    apb_expect(ADDRESS_TIMEOUTS, model.count_generated_timeout & 32'hFFFF, "TIMEOUTS after expiry on a shared port");
+    set_timeout(0);
+    check_counters("expiry on a shared port");
+  endtask
+
   // ECC_INJECT writes for bank 0 arrive among allocations in most of its cycles, and each arms one injection
   task automatic test_ecc_inject_traffic();
     int writes = 12;
@@ -4215,6 +4339,7 @@ module ctu_tb;
       "posted_behind_busy_uio", "posted_behind_outranked_uio", "expiry_stalled_port": return 60000.0;
       "expiry_scan_wrap": return 30000.0;
       "expiry_sustained": return 30000.0;
+      "expiry_shared_port": return 30000.0;
       default: return 60000.0;
     endcase
   endfunction
@@ -4305,6 +4430,7 @@ module ctu_tb;
       "expiry_stalled_port": test_expiry_stalled_port();
       "expiry_scan_wrap": test_expiry_scan_wrap();
       "expiry_sustained": test_expiry_sustained();
+      "expiry_shared_port": test_expiry_shared_port();
       "ecc_inject_traffic": test_ecc_inject_traffic();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
