@@ -77,8 +77,8 @@ mutants and `levels` pass. The bank's whole sign-off ran again on the current RT
 | throughput, four egress streams | 4.0 headers a cycle | 3.63 (miss) | bench `test=workload` |
 | posted writes, n = 2 pattern of the review | 0.47 a cycle | 0.50 | bench `test=ordering` |
 | bench, twelve runs | pass | pass on both levels; the runs take 45.3 s together at the top and 47.6 s in the bank at commit eb8bef2 | `signoff run --only lock,design,bench` |
-| coverage, lines and branches | 90% | top 99.5% and 99.5% at commit b32f514 (run 34's sign-off), bank 100% and 100% at commit a850032 | `signoff run --only coverage` |
-| mutants caught, all and control logic | 85% and 70% | top 29 of 30 and 19 of 20 at commit b32f514 (run 34's sign-off), bank 28 of 30 and 20 of 20 at commit a850032 | `signoff run --only mutants` |
+| coverage, lines and branches | 90% | top 99.5% and 99.5%, bank 100% and 100%, at commit 0ed2697 (function groups) | `signoff run --only coverage` |
+| mutants caught, all and control logic | 85% and 70% | top 29 of 30 and 19 of 20, bank 28 of 30 and 20 of 20, at commit 0ed2697 (function groups) | `signoff run --only mutants` |
 | protocol models | no error in five minutes | ordering 7.6 M states, bank pipeline 14.9 M states | `make model` |
 
 ### Open
@@ -145,8 +145,10 @@ mutants and `levels` pass. The bank's whole sign-off ran again on the current RT
   completion in its unsure window as counted, which the unit did not do in one run from a random state
   on the RTL before the snapshot fix; and no directed run shows the snapshot fault from reset, since the
   interface specification says when `reqP_ready` must be high but not when it may be low.
-- The bench's runs take 44 to 48 s together on each level (commit eb8bef2), over the 40 s that keeps gate-level
-  simulation and mutants quick; CI took 31 minutes against its aim of 20 from a clean clone of commit
+- The bench's runs took 44 to 48 s together on each level at commit eb8bef2, over the 40 s that keeps
+  gate-level simulation and mutants quick. At commit 0ed2697 they took 119 s on each level with both
+  levels' function groups running at once (8 and 6 jobs on 15 cores), a figure taken under load and not
+  measured alone; CI took 31 minutes against its aim of 20 from a clean clone of commit
   1a5bd8b, most of it in the top's function group (31 minutes).
 - Two mutant survivors cannot be reached from the ports. In the bank, the ECC decoder's compare of a data
   bit other than bit 0 with its Hamming position acts only when that bit is in error, and `ECC_INJECT`
@@ -178,6 +180,17 @@ mutants and `levels` pass. The bank's whole sign-off ran again on the current RT
   871c94c; it runs 10,000 cycles of traffic at `TIMEOUT` 2 to 8 on one port, whose tags expire in banks
   0 and 1 only and are all UIO tags, so the three-periods check cannot fire and the 166 cycles between
   reports are not checked directly.
+- `expiry_shared_port` (run 11 of both levels) has one port hold every UIO tag that banks 0 to 2 give and
+  four of bank 3, all expiring together at `TIMEOUT` 100, while stray completions for bank 1 take part of
+  the port's grants, so that its timeout queue stays full. From the interface specification (Timeouts)
+  each bank's error completions then leave within 416 cycles of the expiry and of one another (166
+  cycles between reports and 250 from a report to its error completion). In bench run 11 (seed 11) on
+  the current RTL they leave at most 8 cycles apart in every bank. With the port queue's choice among the
+  holding registers made a fixed priority by bank, banks 2 and 3 get no turn while banks 0 and 1 have
+  reports, and the same run fails 417 cycles after the expiry. Its weaknesses: a lone port's UIO reads fill the banks in order, so the
+  split is always 256, 256, 256 and 4 tags; it uses one port, UIO tags only and one `TIMEOUT`; and the
+  416 cycles are loose against the 8 seen, so a choice that let a bank wait up to about 400 cycles
+  would pass.
 
 ## Own checks
 
